@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from trace_chains import read_netlist, trace
+from trace_chains import read_block, read_netlist, trace
 
 
 def main():
@@ -16,14 +16,18 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--chain", type=int, default=1)
     parser.add_argument("--position", type=int, default=500)
+    parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST")
     args = parser.parse_args()
 
-    cells, loads, outputs, assigns = read_netlist(args.netlist, args.top)
-    results, errors = trace(cells, loads, outputs, assigns, args.chains)
+    blocks = dict(read_block(spec) for spec in args.block)
+    cells, loads, outputs, assigns = read_netlist(args.netlist, args.top, blocks)
+    results, errors = trace(cells, loads, outputs, assigns, args.chains, blocks)
     if errors:
         sys.exit("plant_break: the netlist's chains are broken already")
     flops = results[args.chain][1]
     skipped, successor = flops[args.position - 1], flops[args.position]
+    if "/" in skipped + successor:
+        sys.exit(f"plant_break: flop {args.position} of chain {args.chain} is inside a block")
 
     text = open(args.netlist).read()
     source = text.split("\n")

@@ -1,7 +1,8 @@
-// Scan shift flush of the routed tile netlist
-// We hold the tile in shift and feed every chain its own pseudo-random sequence, one bit per 10 ns clock.
+// Scan shift flush of a routed netlist (the tile, or the top with the tiles' netlist)
+// We hold the block in shift and feed every chain its own pseudo-random sequence, one bit per 10 ns clock.
 // Each bit must come out of scan_out[k] exactly CHAIN_LENGTH[k] cycles after it went in, inverted when the
-// chain holds an odd number of inversions. The chain figures come from the netlist trace in chains.svh.
+// chain holds an odd number of inversions. The chain figures come from the netlist trace in chains.svh, and
+// scan_dut (dut_tile.sv or dut_top.sv) puts the block in shift.
 `timescale 1ns/1ps
 
 module tb_scan_shift;
@@ -10,37 +11,20 @@ module tb_scan_shift;
 
   localparam int EXTRA_BITS = 32;
   localparam time PERIOD = 10ns;
+  localparam int READY_CYCLES = 100;
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in = 'x;
   wire  [CHAINS-1:0] scan_out;
+  wire               ready;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // Tile in shift, functional inputs held low
-  cabac_tile dut (
+  scan_dut #(.CHAINS(CHAINS)) dut (
     .clk(clk),
-    .rst_n(1'b1),
-    .scan_en(1'b1),
-    .scan_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out),
-    .ctl_start(1'b0),
-    .ctl_busy(),
-    .ctl_done(),
-    .ctl_error(),
-    .ctl_length(),
-    .ctx_init_valid(1'b0),
-    .ctx_init_addr('0),
-    .ctx_init_data('0),
-    .syn_valid(1'b0),
-    .syn_data('0),
-    .syn_ready(),
-    .sub_ready(1'b0),
-    .sub_valid(),
-    .sub_last(),
-    .sub_bytes(),
-    .sub_data()
+    .ready(ready)
   );
 
   // Pattern source
@@ -57,6 +41,8 @@ module tb_scan_shift;
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
   int longest;
+  int waited;
+  int unready;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -71,11 +57,29 @@ module tb_scan_shift;
       if (CHAIN_LENGTH[k] > longest) longest = CHAIN_LENGTH[k];
     end
 
+    // Supply
+    // At the top the north rail must be up before the first shift, and stay up. The tile is always ready.
+    waited = 0;
+    unready = 0;
+    while (ready !== 1'b1 && waited < READY_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (ready !== 1'b1) begin
+      $error("SCAN FAIL: not ready after %0d cycles", READY_CYCLES);
+      $finish;
+    end
+    $display("SCAN ready after %0d cycles", waited);
+
     // Shift
     // Inputs change and outputs are sampled at the falling edge, half a period from the shift edges.
     // The bit applied before rising edge n is due at the output before rising edge n + length.
     for (int cycle = 0; cycle < 2 * longest + EXTRA_BITS; cycle++) begin
       @(negedge clk);
+      if (ready !== 1'b1) begin
+        if (unready == 0) $display("SCAN ready lost at cycle %0d", cycle);
+        unready++;
+      end
       for (int k = 0; k < CHAINS; k++) begin
         int bit_index;
         bit_index = cycle - CHAIN_LENGTH[k];
@@ -111,7 +115,8 @@ module tb_scan_shift;
                  CHAIN_INVERTS[k] ? "inverting" : "non-inverting", compared[k], mismatches[k]);
         if (mismatches[k] != 0 || compared[k] != CHAIN_LENGTH[k] + EXTRA_BITS) failed++;
       end
-      if (failed != 0) $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+      if (unready != 0) $error("SCAN FAIL: not ready in %0d shift cycles", unready);
+      else if (failed != 0) $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
       else $display("SCAN PASS: %0d chains, seed %0d", CHAINS, seed);
     end
     $finish;

@@ -3,8 +3,10 @@
 
 Each chain is followed from scan_in[k] through buffers and inverters to a scan flop's SI pin, then from the
 flop's QN onwards, until it reaches scan_out[k]. A block given with --block is traced first, and its chains
-count as single steps from its scan_in to its scan_out pins. A chain that forks, loops, dead-ends or ends on
-another chain's output is an error, and so is a scan flop that no chain reaches or a flop without scan.
+count as single steps from its scan_in to its scan_out pins. Between a block's scan_out and the next step the
+path may also pass AND2 cells, the isolation clamps of the north tiles, on either input. The flush shows that
+they are open in scan mode. A chain that forks, loops, dead-ends or ends on another chain's output is an error,
+and so is a scan flop that no chain reaches or a flop without scan.
 """
 
 import argparse
@@ -14,6 +16,7 @@ from collections import defaultdict
 
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
+CLAMP = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
@@ -90,9 +93,10 @@ def read_netlist(path, top, blocks=None):
                     loads[pins[f"scan_in[{chain}]"]].append((name, f"scan_in[{chain}]"))
                 if f"scan_out[{chain}]" in pins:
                     outputs[(name, chain)] = pins[f"scan_out[{chain}]"]
-        elif BUFFER.match(cell) or INVERTER.match(cell):
-            if "A" in pins:
-                loads[pins["A"]].append((name, "A"))
+        elif BUFFER.match(cell) or INVERTER.match(cell) or CLAMP.match(cell):
+            for pin in ("A", "B"):
+                if pin in pins:
+                    loads[pins[pin]].append((name, pin))
             if "Y" in pins:
                 outputs[name] = pins["Y"]
         elif SCAN_FLOP.match(cell):
@@ -104,29 +108,32 @@ def read_netlist(path, top, blocks=None):
     return cells, loads, outputs, assigns
 
 
-def follow(net, cells, loads, outputs, assigns, ports, blocks):
-    """Scan inputs and ports reached from a net through buffers and inverters, with the inverters passed."""
+def follow(net, cells, loads, outputs, assigns, ports, blocks, clamps=False):
+    """Scan inputs and ports reached from a net through buffers and inverters, and clamps where allowed."""
     reached = []
-    pending = [(net, 0)]
+    pending = [(net, 0, 0)]
     seen = set()
     while pending:
-        net, inversions = pending.pop()
+        net, inversions, passed = pending.pop()
         if net in seen:
             continue
         seen.add(net)
         if net in ports:
-            reached.append(("port", net, inversions))
+            reached.append(("port", net, inversions, passed))
         for other in assigns.get(net, []):
-            pending.append((other, inversions))
+            pending.append((other, inversions, passed))
         for name, pin in loads.get(net, []):
             cell = cells[name][0]
             if cell in blocks:
-                reached.append(("block", (name, int(pin[len("scan_in["):-1])), inversions))
+                reached.append(("block", (name, int(pin[len("scan_in["):-1])), inversions, passed))
             elif SCAN_FLOP.match(cell):
                 if pin == "SI":
-                    reached.append(("flop", name, inversions))
-            elif name in outputs:
-                pending.append((outputs[name], inversions + (1 if INVERTER.match(cell) else 0)))
+                    reached.append(("flop", name, inversions, passed))
+            elif CLAMP.match(cell):
+                if clamps and name in outputs:
+                    pending.append((outputs[name], inversions, passed + 1))
+            elif pin == "A" and name in outputs:
+                pending.append((outputs[name], inversions + (1 if INVERTER.match(cell) else 0), passed))
     return reached
 
 
@@ -139,16 +146,19 @@ def trace(cells, loads, outputs, assigns, chains, blocks=None):
     for chain in range(chains):
         flops = []
         inversions = 0
+        clamps = 0
+        kind = "port"
         net = f"scan_in[{chain}]"
         while True:
-            reached = follow(net, cells, loads, outputs, assigns, ends, blocks)
+            reached = follow(net, cells, loads, outputs, assigns, ends, blocks, clamps=kind == "block")
             if len(reached) != 1:
                 where = flops[-1] if flops else net
-                what = ", ".join(str(name) for _, name, _ in reached) or "nothing"
+                what = ", ".join(str(step[1]) for step in reached) or "nothing"
                 errors.append(f"chain {chain}: after {where} ({len(flops)} flops) the path reaches {what}")
                 break
-            kind, name, passed = reached[0]
+            kind, name, passed, clamped = reached[0]
             inversions += passed
+            clamps += clamped
             if kind == "port":
                 if ends[name] != chain:
                     errors.append(f"chain {chain}: ends on {name}")
@@ -169,7 +179,7 @@ def trace(cells, loads, outputs, assigns, chains, blocks=None):
                 flops.append(name)
                 inversions += 1
             net = outputs[name]
-        results.append((chain, flops, inversions))
+        results.append((chain, flops, inversions, clamps))
 
     unchained = sorted(name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and name not in on_chain)
     for name in unchained[:20]:
@@ -199,9 +209,9 @@ def read_block(spec):
         for error in errors:
             print(f"chains: ERROR block {name}: {error}")
         sys.exit(1)
-    print(f"chains: block {name}, " + ", ".join(f"chain {k} {len(flops)} flops" for k, flops, _ in results))
-    return name, {"ports": ports, "chains": chains, "flops": [flops for _, flops, _ in results],
-                  "inversions": [inversions for _, _, inversions in results]}
+    print(f"chains: block {name}, " + ", ".join(f"chain {k} {len(flops)} flops" for k, flops, _, _ in results))
+    return name, {"ports": ports, "chains": chains, "flops": [result[1] for result in results],
+                  "inversions": [result[2] for result in results]}
 
 
 def main():
@@ -221,9 +231,9 @@ def main():
     scan_flops += sum(sum(len(flops) for flops in blocks[cell]["flops"]) for cell, _ in cells.values()
                       if cell in blocks)
     print(f"chains: {args.top}, {scan_flops} scan flops, {args.chains} chains")
-    for chain, flops, inversions in results:
+    for chain, flops, inversions, clamps in results:
         polarity = "inverting" if inversions % 2 else "non-inverting"
-        print(f"chain {chain}: {len(flops)} flops, {inversions} inversions, {polarity}, "
+        print(f"chain {chain}: {len(flops)} flops, {inversions} inversions, {polarity}, {clamps} clamps, "
               f"first {flops[0] if flops else '-'}, last {flops[-1] if flops else '-'}")
     for error in errors:
         print(f"chains: ERROR {error}")
@@ -233,8 +243,8 @@ def main():
     with open(args.header, "w") as header:
         header.write(f"// Scan chains of {args.top}, traced from {args.netlist}\n")
         header.write(f"localparam int CHAINS = {args.chains};\n")
-        lengths = ", ".join(str(len(flops)) for _, flops, _ in results)
-        inverts = ", ".join(f"1'b{inversions % 2}" for _, _, inversions in results)
+        lengths = ", ".join(str(len(result[1])) for result in results)
+        inverts = ", ".join(f"1'b{result[2] % 2}" for result in results)
         header.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n")
         header.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{inverts}}};\n")
     return 0
