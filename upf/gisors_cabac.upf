@@ -37,22 +37,15 @@ add_power_state PD_NORTH -domain \
   -state RUN {-logic_expr {SS_NORTH == ON}} \
   -state OFF {-logic_expr {SS_NORTH == OFF}}
 
-# Isolation of the north outputs
-# The clamps are already in the RTL (cabac_iso_and, one AND gate per bit in
-# top_clamp), so their outputs are marked as isolated and no cells are added.
-# They sit in PD_AON and are held closed (enable low) by an always-on register
-# of top_power_ctrl while the row is off.
-set_isolation ISO_NORTH -domain PD_NORTH \
-  -applies_to outputs \
-  -clamp_value 0 \
-  -isolation_signal u_power_ctrl/clamp_enable \
-  -isolation_sense low \
-  -isolation_supply SS_AON \
-  -location parent
-
-foreach clamp [find_objects . -pattern cabac_iso_and -object_type model -transitive TRUE] {
-  set_port_attributes -ports $clamp/clamped -is_isolated TRUE
-}
+# Isolation
+# The north outputs are clamped to 0 in the top by the RTL's own cells
+# (cabac_iso_and, one AND gate per bit in top_clamp). The clamps sit in PD_AON
+# and close while u_power_ctrl/clamp_enable is low, which an always-on
+# register of top_power_ctrl holds while the row is off and scan mode forces
+# high. The netlists are flat and that signal has no net of its own there, so
+# the outputs get no isolation strategy, and no tool adds cells for them. A
+# tool that knows isolation only by its library cells lists them as crossings
+# without isolation.
 
 # Inputs of the north tiles come from PD_AON and need no isolation. No clock
 # leaves PD_NORTH: the north tile clocks are gated in the top.
