@@ -37,6 +37,7 @@ dict for {pin time} $arrivals {
   dict lappend groups $group $time
 }
 set all [dict values $arrivals]
+puts "corner $tag, layout $::env(TOP_NETLIST)"
 proc summary {label times} {
   set times [lsort -real $times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -47,6 +48,21 @@ foreach group [lsort [dict keys $groups]] {
   summary $group [dict get $groups $group]
 }
 summary all $all
+
+# Register port flops, behind the divider gate
+summary cfg_clk [dict values [lindex [dict values [::clock_arrival::sinks cfg_clk]] 0]]
+
+# Each tile's clk pin, and the tile's own tree from there to its flops, midway between early and late
+foreach tile [lsort [lmap tile $tiles { get_full_name $tile }]] {
+  with_output_to_variable text [list report_arrival -digits 3 [get_pins $tile/clk]]
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at $tile/clk"
+  }
+  set pin [expr {($early + $late) / 2}]
+  set times [lsort -real [dict get $groups $tile]]
+  puts [format "%-10s clk pin %.1f  tree min %.1f  max %.1f" $tile $pin \
+    [expr {[lindex $times 0] - $pin}] [expr {[lindex $times end] - $pin}]]
+}
 
 # Paths across the tile boundary, and the worst anywhere
 set boundary [get_pins -of_objects $tiles]
