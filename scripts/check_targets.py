@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""Hold a placed design and its flow settings to the floorplan and scan targets.
-
-The placed design comes as the JSON report of flow/gisors_cabac/targets_report.tcl
-(or the tile's equivalent), the settings as the flow's config.mk. Every target
-is printed with its measured value; the exit code is 1 if any target is missed.
-"""
+"""Hold a placed or routed design to its floorplan, scan, Vt, routing, clock and drop targets."""
 
 import argparse
 import json
+import os
 import re
 import sys
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TOP_LIMITS = os.path.join(ROOT, "signoff", "gisors_cabac.limits.toml")
 
 LEVELS = {
     "top": {
@@ -17,6 +17,12 @@ LEVELS = {
         "scan_chains": 16,
         "keep_out_um": 0.5,
         "max_channel_um": 12.0,
+        "max_slvt_pct": 28.0,
+        "max_insertion_ps": 600.0,
+        "max_cfg_insertion_ps": 710.0,
+        "max_skew_ps": 100.0,
+        "max_tile_tree_ps": 350.0,
+        "max_tile_skew_ps": 80.0,
     },
     "tile": {
         "max_layer": "M6",
@@ -24,12 +30,38 @@ LEVELS = {
         "keep_out_um": 0.5,
         "utilization_pct": 54.0,
         "utilization_tolerance_pct": 3.0,
+        "max_slvt_pct": 28.0,
     },
 }
+SUPPLY_ONLY_LAYERS = ("M8", "M9")
+TILES = [f"u_tile_{row}{column}" for row in "ns" for column in range(4)]
 
 WEST_PORTS = re.compile(r"^(core_clk|core_rst_n|cfg_rst_n|axi_rst_n|syn_|scan_)")
 EAST_PORTS = re.compile(r"^(m_axi_|s_axil_|cfg_irq|cfg_phase|pmu_)")
 EDGE_TOLERANCE = 0.01
+
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+FLAT_LINES = {
+    "corner": re.compile(r"^corner (SS|FF), layout (\S+)$"),
+    "flops": re.compile(rf"^(\S+)\s+flops\s+(\d+)\s+min {NUMBER}\s+mean {NUMBER}\s+max {NUMBER}\s+spread {NUMBER}$"),
+    "pin": re.compile(rf"^(u_tile_[ns][0-3])\s+clk pin {NUMBER}\s+tree min {NUMBER}\s+max {NUMBER}$"),
+    "wns": re.compile(rf"^(boundary setup|boundary hold|setup|hold) wns {NUMBER}$"),
+}
+FLAT_FIGURE = re.compile(r"^(corner|top|all|cfg_clk|u_tile_\S+|boundary|setup|hold)\b")
+IR_LINES = {
+    "layout": re.compile(r"^layout (\S+)$"),
+    "sources": re.compile(r"^sources (\S+): (\d+) feed points on M9 from (\S+)$"),
+    "power": re.compile(rf"^power (\S+) north (off|on): tiles {NUMBER} mW \((\d+) on, (\d+) off\), "
+                        rf"top cells {NUMBER} mW \((.+)\)$"),
+    "drop": re.compile(rf"^drop (\S+) north (off|on): worst {NUMBER} mV at (\S+), {NUMBER} % of {NUMBER} mV; "
+                       rf"average {NUMBER} mV over (\d+) pins$"),
+}
+IR_FIGURE = re.compile(r"^(layout|sources|power|drop)\b")
+RUN_ERROR = re.compile(r"^Error|\[ERROR")
+
+
+class InputError(Exception):
+    pass
 
 
 def read_settings(path):
@@ -42,14 +74,50 @@ def read_settings(path):
     return settings
 
 
+def layer_number(layer):
+    return int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 99
+
+
+def same_folder(first, second):
+    return os.path.realpath(os.path.dirname(first)) == os.path.realpath(os.path.dirname(second))
+
+
 class Checker:
     def __init__(self):
         self.missed = 0
+        self.errors = 0
 
     def target(self, name, measured, wanted, met):
         verdict = "ok" if met else "MISS"
         self.missed += 0 if met else 1
         print(f"{verdict:5} {name:38} {measured:>24}   target {wanted}")
+
+    def error(self, text):
+        self.errors += 1
+        print(f"ERROR {text}")
+
+    def note(self, text):
+        print(f"      {text}")
+
+
+def read_figures(path, patterns, figure):
+    """Every line that a figure pattern starts must parse; the rest of a tool's log is skipped."""
+    found = {kind: [] for kind in patterns}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if RUN_ERROR.search(line):
+                raise InputError(f"{path}:{number}: the run failed: {line.strip()}")
+            if not figure.match(line):
+                continue
+            for kind, pattern in patterns.items():
+                match = pattern.match(line)
+                if match:
+                    found[kind].append(match.groups())
+                    break
+            else:
+                raise InputError(f"{path}:{number}: unparsed line: {line.strip()}")
+    return found
 
 
 def spine_band(macros):
@@ -105,43 +173,156 @@ def check_top(report, settings, limits, check):
             wrong.append(port["name"])
     check.target("ports off their edge or band", len(wrong), 0, not wrong)
     if wrong:
-        print("      first: " + ", ".join(wrong[:5]))
+        check.note("first: " + ", ".join(wrong[:5]))
 
 
-def check_tile(report, settings, limits, check):
-    # Partition utilization at the floorplan, cells and macros over the core
+def check_tile(report, settings, limits, check, stage):
+    # Partition utilization, judged at the floorplan: cells and macros over the core
     die = report["die"]
-    core_area = (die[2] - die[0]) * (die[3] - die[1])
-    macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in report["macros"])
-    utilization = 100.0 * (report["cell_area_um2"] + macro_area) / core_area
-    wanted = limits["utilization_pct"]
-    tolerance = limits["utilization_tolerance_pct"]
-    check.target("utilization", f"{utilization:.1f} %", f"{wanted} +- {tolerance} %",
-                 abs(utilization - wanted) <= tolerance)
+    if stage == "placed":
+        core_area = (die[2] - die[0]) * (die[3] - die[1])
+        macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in report["macros"])
+        utilization = 100.0 * (report["cell_area_um2"] + macro_area) / core_area
+        wanted = limits["utilization_pct"]
+        tolerance = limits["utilization_tolerance_pct"]
+        check.target("utilization", f"{utilization:.1f} %", f"{wanted} +- {tolerance} %",
+                     abs(utilization - wanted) <= tolerance)
 
     # Signal pins on the bottom edge only
     wrong = [p["name"] for p in report["ports"] if abs(p["box"][1] - die[1]) > EDGE_TOLERANCE]
     check.target("ports off the bottom edge", len(wrong), 0, not wrong)
 
 
+def section(report, key, path):
+    if key not in report:
+        raise InputError(f"{path}: no '{key}' section; write the report again with targets_report.tcl")
+    return report[key]
+
+
+def check_cells(report, path, limits, check):
+    cells = section(report, "cells", path)
+    by_vt = cells["by_vt"]
+    counted = sum(by_vt.values())
+    if not counted:
+        raise InputError(f"{path}: no standard cells counted")
+    share = 100.0 * by_vt.get("SL", 0) / counted
+    check.target("SLVT share of standard cells", f"{share:.1f} % ({by_vt.get('SL', 0)} of {counted})",
+                 f"<= {limits['max_slvt_pct']} %", share <= limits["max_slvt_pct"])
+    left_out = ", ".join(f"{kind} {count}" for kind, count in cells["left_out"].items())
+    kinds = ", ".join(f"{vt} {count}" for vt, count in sorted(by_vt.items()))
+    check.note(f"instances by master suffix ({kinds}); left out: {left_out}")
+
+
+def check_routing(report, path, limits, check):
+    routing = section(report, "routing", path)
+    if not routing["routed_signal_nets"]:
+        raise InputError(f"{path}: no routed signal net; this is not a routed database")
+    layers = routing["signal_layers"]
+    high = [layer for layer in layers if layer_number(layer) > layer_number(limits["max_layer"])]
+    check.target("signal wire layers", f"{min(layers, key=layer_number)} to {max(layers, key=layer_number)}",
+                 f"M1 to {limits['max_layer']}", not high)
+    for layer in high:
+        check.note(f"{layer}: {layers[layer]['nets']} nets, first {', '.join(layers[layer]['first'])}")
+
+    # M8 and M9 carry the supply mesh and nothing else
+    supplies = routing["supply_layers"]
+    on_mesh = [layer for layer in SUPPLY_ONLY_LAYERS if layer in layers]
+    mesh = " ".join(layer for layer in SUPPLY_ONLY_LAYERS if layer in supplies) or "none"
+    check.target("signal nets on M8 and M9", sum(layers[layer]["nets"] for layer in on_mesh), 0, not on_mesh)
+    if report["design"] == "gisors_cabac":
+        check.target("supply mesh layers", mesh, "M8 M9", mesh == "M8 M9")
+
+
+def check_clock(logs, odb, limits, check):
+    corners = {}
+    for path in logs:
+        figures = read_figures(path, FLAT_LINES, FLAT_FIGURE)
+        if len(figures["corner"]) != 1:
+            raise InputError(f"{path}: no corner line")
+        corner, layout = figures["corner"][0]
+        if not same_folder(layout, odb):
+            raise InputError(f"{path}: timed on {layout}, not on the layout beside {odb}")
+        flops = {group[0]: [float(value) for value in group[2:]] for group in figures["flops"]}
+        pins = {group[0]: [float(value) for value in group[1:]] for group in figures["pin"]}
+        for group in ["top", "all", "cfg_clk"] + TILES:
+            if group not in flops:
+                raise InputError(f"{path}: no flops line for {group}")
+        missing = [tile for tile in TILES if tile not in pins]
+        if missing:
+            raise InputError(f"{path}: no clk pin line for {', '.join(missing)}")
+        corners[corner] = (flops, pins)
+    for corner in ("SS", "FF"):
+        if corner not in corners:
+            raise InputError(f"no flat clock log at {corner}")
+
+    for corner, (flops, pins) in sorted(corners.items(), reverse=True):
+        # Flat over both levels, from the core_clk port: min, mean, max, spread
+        every = flops["all"]
+        check.target(f"insertion, flat, {corner}", f"{every[2]:.1f} ps",
+                     f"<= {limits['max_insertion_ps']:.0f} ps", every[2] <= limits["max_insertion_ps"])
+        check.target(f"skew across the hierarchy, {corner}", f"{every[3]:.1f} ps",
+                     f"<= {limits['max_skew_ps']:.0f} ps", every[3] <= limits["max_skew_ps"])
+        register_port = flops["cfg_clk"]
+        check.target(f"insertion through the divider, {corner}", f"{register_port[2]:.1f} ps",
+                     f"<= {limits['max_cfg_insertion_ps']:.0f} ps",
+                     register_port[2] <= limits["max_cfg_insertion_ps"])
+
+        # Inside each tile, from its clk pin
+        deepest = max(TILES, key=lambda tile: pins[tile][2])
+        check.target(f"tile tree, {corner}", f"{pins[deepest][2]:.1f} ps {deepest}",
+                     f"<= {limits['max_tile_tree_ps']:.0f} ps", pins[deepest][2] <= limits["max_tile_tree_ps"])
+        widest = max(TILES, key=lambda tile: flops[tile][3])
+        check.target(f"skew inside a tile, {corner}", f"{flops[widest][3]:.1f} ps {widest}",
+                     f"<= {limits['max_tile_skew_ps']:.0f} ps", flops[widest][3] <= limits["max_tile_skew_ps"])
+
+
+def check_drop(path, odb, check):
+    with open(TOP_LIMITS, "rb") as handle:
+        limit = tomllib.load(handle)["limits"]["ir_drop_pct"]
+    figures = read_figures(path, IR_LINES, IR_FIGURE)
+    for kind in IR_LINES:
+        if not figures[kind]:
+            raise InputError(f"{path}: no {kind} line")
+    layout = figures["layout"][0][0]
+    if not same_folder(layout, odb):
+        raise InputError(f"{path}: analysed {layout}, not the layout beside {odb}")
+    runs = {(drop[0], drop[1]): drop for drop in figures["drop"]}
+    if ("VDD", "off") not in runs:
+        raise InputError(f"{path}: no drop line for VDD with the north row off")
+    rail, north, worst_mv, where, percent, supply_mv, average_mv, pins = runs[("VDD", "off")]
+    check.target("VDD drop, north row off", f"{float(percent):.2f} % ({float(worst_mv):.2f} mV)",
+                 f"<= {limit} %", float(percent) <= limit)
+    power = next((line for line in figures["power"] if line[:2] == ("VDD", "off")), None)
+    if power is None:
+        raise InputError(f"{path}: no power line for VDD with the north row off")
+    check.note(f"worst at {where}; tiles {float(power[2]):.2f} mW, top cells {float(power[5]):.2f} mW ({power[6]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
-    parser.add_argument("--report", required=True, help="JSON report of the placed design")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
+    parser.add_argument("--report", required=True, help="JSON report of the design")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--clock", action="append", default=[], help="flat clock log, SS and FF (routed top)")
+    parser.add_argument("--ir", help="drop log with the north row off (routed top)")
     args = parser.parse_args()
 
-    with open(args.report) as handle:
-        report = json.load(handle)
-    settings = read_settings(args.config)
     limits = LEVELS[args.level]
     check = Checker()
-    print(f"{args.level} level, {report['design']}: {args.report}")
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+        settings = read_settings(args.config)
+    except (OSError, ValueError) as fault:
+        check.error(str(fault))
+        sys.exit(1)
+    print(f"{args.level} level, {args.stage}, {report['design']}: {args.report}")
 
     if args.level == "top":
         check_top(report, settings, limits, check)
     else:
-        check_tile(report, settings, limits, check)
+        check_tile(report, settings, limits, check, args.stage)
 
     # Keep-out between standard cells and macros
     gap = report["cell_to_macro_um"]
@@ -149,21 +330,37 @@ def main():
     check.target("cell to macro keep-out", measured, f">= {limits['keep_out_um']} um",
                  gap is None or gap >= limits["keep_out_um"])
 
-    # Routing layers
+    # Routing layers in the settings and at the ports
     top_layer = settings.get("MAX_ROUTING_LAYER", "unset")
     check.target("top routing layer", top_layer, limits["max_layer"], top_layer == limits["max_layer"])
     port_layers = sorted({p["layer"] for p in report["ports"]})
-    high = [layer for layer in port_layers if int(layer[1:]) > int(limits["max_layer"][1:])]
+    high = [layer for layer in port_layers if layer_number(layer) > layer_number(limits["max_layer"])]
     check.target("port layers", " ".join(port_layers), f"<= {limits['max_layer']}", not high)
 
-    # Scan chains: none stitched yet, or all of them
+    # Scan chains: none stitched yet or all of them once placed, all of them once routed
     stitched = report["scan_chains_stitched"]
     chains = limits["scan_chains"]
-    measured = f"{stitched} (not stitched yet)" if stitched == 0 else str(stitched)
-    check.target("scan chains", measured, f"{chains} once stitched", stitched in (0, chains))
+    if args.stage == "placed":
+        measured = f"{stitched} (not stitched yet)" if stitched == 0 else str(stitched)
+        check.target("scan chains", measured, f"{chains} once stitched", stitched in (0, chains))
+    else:
+        check.target("scan chains", stitched, chains, stitched == chains)
 
-    print(f"{check.missed} target(s) missed")
-    sys.exit(1 if check.missed else 0)
+    if args.stage == "routed":
+        odb = report.get("source", "no source in the report")
+        steps = [lambda: check_cells(report, args.report, limits, check),
+                 lambda: check_routing(report, args.report, limits, check)]
+        if args.level == "top":
+            steps.append(lambda: check_clock(args.clock, odb, limits, check))
+            steps.append(lambda: check_drop(args.ir, odb, check) if args.ir else check.error("no --ir log"))
+        for step in steps:
+            try:
+                step()
+            except (InputError, OSError, KeyError, ValueError) as fault:
+                check.error(str(fault))
+
+    print(f"{check.missed} target(s) missed, {check.errors} input(s) in error")
+    sys.exit(1 if check.missed or check.errors else 0)
 
 
 if __name__ == "__main__":
