@@ -33,7 +33,7 @@ Hand-off views
      - ``func``, ``func_north_off`` and ``scan_shift`` at the top
    * - UPF
      - ``upf/gisors_cabac.upf``
-     - not yet read by any tool
+     - read by the router and held against the routed top by ``make upf-check``
    * - bump feed points
      - ``flow/gisors_cabac/bumps.tcl``
      - one row a bump: rail, layer, x and y
@@ -87,7 +87,9 @@ The chip's own supply switch drives ``VDD_SW``. The block contains no switch
 cell, and the north tiles' outputs are clamped to 0 inside the top. The
 switch is driven through the PMU from ``pmu_pwr_req`` and answers on
 ``pmu_pwr_ack``, a four-phase handshake on levels, and the PMU must not be reset
-with the block. Bumps are on a 50 um pitch per rail, and the static drop
+with the block. Each rail's bumps stand on a 50 um square grid, and the VSS grid is
+offset from the power grid by about half a pitch both ways (pads about 35 um
+apart). The static drop
 budget is 2.0% for the top and 0.4% inside a tile at the sustained workload's
 power.
 

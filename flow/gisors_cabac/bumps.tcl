@@ -1,10 +1,10 @@
 # Bump feed points of the top's power mesh, written as power.sources for sign-off
 # Reads the database in ODB and writes the TOML file in BUMPS.
 #
-# Bumps sit on a 25 um grid over the M9 straps, staggered so that every rail has
-# a bump each 50 um along a row and along a column. A bump feeds its strap at
-# three points under its 16 um pad. Power bumps above the spine are VDD_SW,
-# the rest VDD.
+# Each rail's bumps stand on a 50 um square grid over its own M9 straps. The
+# ground grid is offset by about half a pitch both ways, so neighbouring pads of
+# the two rails are about 35 um apart. Power bumps over the north row carry
+# VDD_SW. A bump feeds its strap at three points under its 16 um pad.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -33,35 +33,51 @@ proc on_strap {net x y} {
   return 0
 }
 
-# Columns: every M9 strap centre, VSS and power alternating
-set columns [lsort -integer -unique [lmap strap [concat $straps(VSS) $straps(VDD)] {lindex $strap 0}]]
-set pitch [expr {round(25.0 * $dbu)}]
+# Columns: power straps 50 um apart, and the VSS strap nearest the middle between two of them
+set power_columns [lsort -integer -unique [lmap strap [concat $straps(VDD) $straps(VDD_SW)] {lindex $strap 0}]]
+set ground_columns [lsort -integer -unique [lmap strap $straps(VSS) {lindex $strap 0}]]
+set pitch [expr {round(50.0 * $dbu)}]
 set reach [expr {round(6.0 * $dbu)}]
-set first_row [expr {round(12.5 * $dbu)}]
+set first_row [expr {round(25.0 * $dbu)}]
+
+set sites {}
+set columns {}
+foreach x $power_columns {
+  if {[llength $columns] == 0 || $x - [lindex $columns end] >= round(49.0 * $dbu)} {
+    lappend columns $x
+  }
+}
+foreach x $columns {
+  for {set y $first_row} {$y < [$die yMax]} {incr y $pitch} {
+    lappend sites [list power $x $y]
+  }
+  set middle [expr {$x + $pitch / 2}]
+  set ground [lindex [lsort -integer -index 1 [lmap column $ground_columns {list $column [expr {abs($column - $middle)}]}]] 0 0]
+  if {$middle < [$die xMax]} {
+    for {set y [expr {$first_row + $pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
+      lappend sites [list VSS $ground $y]
+    }
+  }
+}
 
 set bumps {}
 set missed 0
-for {set y $first_row} {$y < [$die yMax]} {incr y $pitch} {
-  set row [expr {($y - $first_row) / $pitch}]
-  for {set column 0} {$column < [llength $columns]} {incr column} {
-    if {($column / 2 + $row) % 2} { continue }
-    set x [lindex $columns $column]
-    set net VSS
-    if {![on_strap VSS $x $y]} {
-      set net [expr {$y >= $north_bottom ? "VDD_SW" : "VDD"}]
-    }
-    set points {}
-    foreach offset [list -$reach 0 $reach] {
-      if {[on_strap $net $x [expr {$y + $offset}]]} {
-        lappend points [list $x [expr {$y + $offset}]]
-      }
-    }
-    if {[llength $points] == 0} {
-      incr missed
-      continue
-    }
-    lappend bumps [list $net $x $y $points]
+foreach site $sites {
+  lassign $site net x y
+  if {$net eq "power"} {
+    set net [expr {$y >= $north_bottom ? "VDD_SW" : "VDD"}]
   }
+  set points {}
+  foreach offset [list -$reach 0 $reach] {
+    if {[on_strap $net $x [expr {$y + $offset}]]} {
+      lappend points [list $x [expr {$y + $offset}]]
+    }
+  }
+  if {[llength $points] == 0} {
+    incr missed
+    continue
+  }
+  lappend bumps [list $net $x $y $points]
 }
 
 # TOML for sign-off, and a summary

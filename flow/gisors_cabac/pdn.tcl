@@ -37,27 +37,29 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M7}
+# Vias between M6 and M7 are spread to 78 nm, here and over the tiles, because the default arrays break
+# the V6 spacing rule.
+add_pdn_connect -grid core_grid -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # North band
 define_pdn_grid -name north_grid -voltage_domains NORTH
-add_pdn_stripe -grid north_grid -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid north_grid -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid north_grid -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
+add_pdn_stripe -grid north_grid -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
 add_pdn_connect -grid north_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
-# Vias between M6 and M7 are spread to 78 nm, because the default arrays break the V6 spacing rule.
+# M7 straps cross the tiles every 5.4 um. At 10.8 um they held a third of the north row's drop.
 define_pdn_grid -macro -name south_tiles -instances $south_tiles -voltage_domains CORE
-add_pdn_stripe -grid south_tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid south_tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid south_tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid south_tiles -layers {M7 M8}
 
 define_pdn_grid -macro -name north_tiles -instances $north_tiles -voltage_domains NORTH
-add_pdn_stripe -grid north_tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid north_tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid north_tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid north_tiles -layers {M7 M8}
