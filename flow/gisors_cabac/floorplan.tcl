@@ -55,6 +55,22 @@ foreach tile [$block getInsts] {
     }
   }
 
+  # The clamps and the wires into them are kept from repair. A buffer there would sit on the always-on
+  # rail with a floating input while the row is off, and repair once merged clamps into AND3 and AO21 cells.
+  foreach pin [$tile getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} { continue }
+    set net [$pin getNet]
+    foreach load [$net getITerms] {
+      set clamp [$load getInst]
+      if {$clamp eq $tile} { continue }
+      if {![string match AND2* [[$clamp getMaster] getName]] || ![string match *u_iso* [$clamp getName]]} {
+        error "[$tile getName]/[[$pin getMTerm] getName] drives [$clamp getName], which is no clamp"
+      }
+      $clamp setDoNotTouch 1
+    }
+    $net setDoNotTouch 1
+  }
+
   set box [$tile getBBox]
   set name [$tile getName]_clamps
   set region [odb::dbRegion_create $block $name]

@@ -2,6 +2,17 @@
 # then through one chain of the south tile and one of the north tile in that stripe's column.
 
 set block [ord::get_db_block]
+
+# The north clamps' input wires have been kept from repair since the floorplan. The flag is lifted
+# while the chains join them and set again at the end.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
+
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
 set columns 4
@@ -71,6 +82,7 @@ proc north_clamp {tile chain net} {
   if {$group ne "NULL"} { $group addInst $clamp }
   set out [odb::dbNet_create $block ${name}_out]
   [$clamp findITerm Y] connect $out
+  lappend ::kept_nets $net
   return $out
 }
 
@@ -137,3 +149,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan stitch: chain $chain has [llength $order] top flops and chain $tile_chain of u_tile_s$column and u_tile_n$column"
 }
 global_connect
+
+foreach net [lsort -unique $kept_nets] {
+  $net setDoNotTouch 1
+}
