@@ -146,3 +146,17 @@ Two port changes follow from the cases above and were read against the same
 cases again. The new input ``axi_rst_n`` (case S3) adds one reset domain, which
 contains only the AXI4 writer's bookkeeping. The tile input ``ctl_tile`` of the
 plan was left out, because no function of the tile uses its number.
+
+The first layout's bump map put the bumps on a 25 um grid, with pads of the
+two rails 12.5 um apart, which neither a 16 um pad nor the requirements' 50 um
+pitch allows. Each rail's bumps now stand on a 50 um grid, and the mesh was
+made denser to hold the drop within the top's share: M8 and M9 straps every
+12.5 um for each net instead of 25 um, and M7 straps over the tiles every
+5.4 um instead of 10.8 um.
+
+The first routed tops also broke the isolation rule of the requirements. Timing
+repair had put always-on buffers between 145 of the 408 north tile outputs and
+their clamps, whose inputs would float with the row off, and had merged 28
+clamps into AND3 and AO21 cells. The clamps and the wires into them are now
+kept from repair from the floorplan on, and every north output reaches its
+AND2 clamp directly.

@@ -700,7 +700,10 @@ The spine is 50.22 um high. At its busiest cut about 730 wires run east to
 west, and M4 and M6 alone give about 1,830 tracks across it, so about 40% of
 them are used. Standard-cell rows exist only in the spine, two rows clear of
 each tile edge. Each north tile's clamps and the capture registers behind them
-are kept in a 4.32 um band of the spine under that tile's pins.
+are kept in a 4.32 um band of the spine under that tile's pins. The clamps and
+the wires from the tile pins into them are marked as not to be touched from the
+floorplan on, so that timing repair can neither put an always-on buffer ahead
+of a clamp nor merge a clamp into another gate.
 
 .. list-table::
    :header-rows: 1
@@ -725,19 +728,23 @@ M4 rails. At the platform's 5.4 um M5 pitch the tile's static drop was 0.43%,
 over its 0.4% share, because each rail's V2 to V4 via stack to M5 carried too
 much current; at 2.7 um it is 0.18% (runs tile-signoff-1 and tile-signoff-3). At
 the top, VDD of the north tiles is joined to ``VDD_SW``. M7 straps (0.544 um
-every 10.8 um) cross every tile and join its M6 straps to the mesh. The M8 and
-M9 mesh has 1.6 um straps with 25 um between straps of the same net. It carries
-``VDD_SW`` and VSS over the north row, and VDD and VSS over the spine and the
-south row. The spine's cells take VDD from rails on M1 and M2. The north band
-is a voltage domain of its own, and its VSS straps are bridged on M9 to the
-rest of the mesh. Note that the vias between M6 and M7 are spread to a cut
-pitch of 78 nm, and those between M8 and M9 to 114 nm, because the default
-arrays break the via spacing rules.
+every 5.4 um) cross every tile and join its M6 straps to the mesh. At 10.8 um
+they held a third of the north row's drop. The M8 and M9 mesh has 1.6 um straps
+with 12.5 um between straps of the same net. It carries ``VDD_SW`` and VSS over
+the north row, and VDD and VSS over the spine and the south row. The spine's
+cells take VDD from rails on M1 and M2, joined to M7 straps every 10.8 um. The
+north band is a voltage domain of its own, and its VSS straps are bridged on M9
+to the rest of the mesh. Note that the vias between M6 and M7 are spread to a
+cut pitch of 78 nm, also inside the spine's via stacks, and those between M8
+and M9 to 114 nm, because the default arrays break the via spacing rules.
 
-Bumps sit on a 25 um grid over the M9 straps, staggered so that each rail has a
-bump every 50 um along a row and along a column. Each bump feeds its strap at
-three points under its 16 um pad. There are 48 VDD, 32 ``VDD_SW`` and 80 VSS
-bumps. The feed points are generated from the layout for the drop analysis.
+Each rail's bumps stand on a 50 um square grid over its own M9 straps. The
+power grid starts 25 um from the die's lower edge, so the north row has two
+rows of ``VDD_SW`` bumps over its tiles, and the VSS grid is offset by about
+half a pitch both ways, so that neighbouring pads of the two rails are about
+35 um apart. Each bump feeds its strap at three points under its 16 um pad.
+There are 27 VDD, 18 ``VDD_SW`` and 40 VSS bumps. The feed points are generated
+from the layout for the drop analysis.
 
 Drop budget. The requirements allow 3% of static drop at 1.25 times the
 sustained workload's power. Drop is linear in current, so this is 2.4% at the
