@@ -94,3 +94,21 @@ Not checked
   no LVS deck.
 * Sign-off does not judge the 19,326 markers in rules that stock blocks also
   break. At M5 5.4 um there were 12,545.
+
+Fourth run
+----------
+
+The tile's RTL changed after the third run only in its assertions, which now
+wait for a first reset (commit 5ef34bf). The layout of tile-route-2 was signed
+off again on that RTL (``build/signoff/tile_full_4``, 15 minutes), so that the
+top's level check reads a run on the current sources. It ends ``SIGNOFF OPEN
+cabac_tile`` with 27 checks passing, the same figures as the third run, and
+the same five survivors::
+
+  PASS  gatesim      24 of 24 items passed, 801 s
+  PASS  coverage     3 of 3 items passed, 502 s
+  PASS  drc          3 of 3 items passed, 756 s
+  OPEN  mutants      1 of 2 items passed, 879 s
+
+Lines and branches are covered at 98.5% and 98.8%, and the control draw of
+the mutants passes at 95% (19 of 20).
