@@ -66,3 +66,4 @@ top-signoff-3,2026-12-20,8f46910,top,sign-off,116.3,,8.7,,0,,,SIGNOFF FAIL on to
 top-route-4,2026-12-20,17e8ac4,top,detailed route,33.4,0.0,5.3,0,0,,162337,functional constraints of a1f7004 with 625 ps scan port budgets (top-route-3 misses by 551.9 ps into scan_out[12] on them); worst path u_tile_n3 to scan_out[14]; tile clk pins 220.0 to 248.5 ps at SS; in build/gisors_cabac/run4; not signed off
 ci-4,2026-12-20,791aa20,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone: every step passed in 21 min, with the top's mutant check, the four-state runs and the top's equivalence proof
 tile-signoff-4,2026-12-20,b35cdb0,tile,sign-off,35.0,,8.4,,0,,20080,SIGNOFF OPEN on tile-route-2 with the RTL of 5ef34bf: 27 checks pass; mutants 83% (25 of 30) open in signoff/pending; gatesim 24 of 24; lines 98.5% and branches 98.8%
+top-route-5,2026-12-20,035a51e,top,detailed route,26.0,0.0,8.1,0,0,91352,161923,denser mesh and bump grid of each rail; north clamps and their input nets kept from repair (408 of 408 outputs reach an AND2 clamp directly, 263 on top-route-4); 3621 hold buffers; scan flush of the 16 chains and the UPF check pass; DEF and GDS in build/gisors_cabac/final

@@ -22,6 +22,48 @@ takes about three minutes. It ran three times:
   of the east column end 360 um from their port on the west edge. top-route-4
   repairs those paths and meets timing. It lies in
   ``build/gisors_cabac/run4`` and has not been signed off.
+* top-route-5 has the denser mesh and the bump grid of each rail (commit
+  820b8aa), and keeps the north clamps and their input wires from repair
+  (commit 035a51e). It was made with four threads and equals a trial at six.
+  Its DEF and GDS are in ``build/gisors_cabac/final``.
+
+Clamps kept from repair
+-----------------------
+
+On top-route-4, 145 of the 408 north tile outputs reached their clamps
+through one to four always-on buffers (203 in all), and 28 ended on AND3 or
+AO21 cells into which repair had merged the clamp. Both break the isolation
+rule: a buffer on VDD with its input on the north rail floats while the row is
+off. The clamps and the nets from the tile pins into them are now marked as
+not to be touched in the floorplan. A first trial also kept the scan clamps
+themselves, and repair then left their 360 um output nets unbuffered
+(-57.2 ps into ``scan_out[14]``); only their input nets are kept now, since
+a scan clamp drives a port and has nothing to be merged with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-4
+     - top-route-5
+   * - north outputs that reach an AND2 clamp directly
+     - 263 of 408
+     - 408 of 408
+   * - setup slack at SS, extracted (ps)
+     - +33.4
+     - +26.0
+   * - hold slack at FF, extracted (ps)
+     - +5.3
+     - +8.1
+   * - global route overflow
+     - none
+     - none (2,384 edges over the adjusted capacity with free tracks)
+   * - hold buffers at the tree stage
+     - 3,457
+     - 3,621
+   * - cells placed, fill and taps aside
+     -
+     - 71,524 and eight tiles
 
 Tile views
 ----------
