@@ -2,6 +2,53 @@
 
 include tools/tools.mk
 
+# ---------------------------------------------------------------------------
+# Input stamps
+# ---------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the hashes of
+# the inputs that it last ran on, and is dated at the epoch while they match, or when a change was last seen.
+# Stamps are checked when make reads this file, and again once the stages before them have run.
+# A stamp written for the first time takes the files as they are: results already in build/ count as
+# current.
+STAMPS = build/stamps
+
+# The listing is compared first, so that unchanged files are not read again
+STAMP_SH = \
+  listing() { stat -L -c '%n %.9Y %s' "$$@" 2>&1; }; \
+  sums() { for file; do sha256sum "$$file" 2>/dev/null || echo "missing $$file"; done; }; \
+  check() { \
+    stamp=$$1; shift; \
+    seen=$$(listing "$$@"); \
+    [ -f "$$stamp" ] && [ "$$seen" = "$$(cat "$$stamp.seen" 2>/dev/null)" ] && return; \
+    mkdir -p "$${stamp%/*}"; \
+    if [ ! -f "$$stamp" ]; then \
+      sums "$$@" > "$$stamp.$$$$" && touch -d @0 "$$stamp.$$$$" && mv "$$stamp.$$$$" "$$stamp"; \
+    elif [ "$$(sums "$$@")" = "$$(cat "$$stamp")" ]; then \
+      [ "$$(stat -c %Y "$$stamp")" = 0 ] || touch -d @0 "$$stamp"; \
+    else \
+      touch "$$stamp"; \
+    fi; \
+    printf '%s\n' "$$seen" > "$$stamp.seen"; \
+  }; \
+  record() { stamp=$$1; shift; mkdir -p "$${stamp%/*}"; sums "$$@" > "$$stamp.next"; };
+
+# $(eval $(call stage-inputs,STAMP,FILES,STAGES)) declares the stamp of a stage's inputs, checked again after
+# the STAGES that write some of them. The recipe line is recursive (+), so that make reads the stamp's date
+# again even under -n. A dry run cannot know what those stages will write, so it says where it stops.
+define stage-inputs
+STAMP_LIST += $1
+STAMP_FILES.$1 := $2
+$1: $3 ; +$$(shell $$(STAMP_SH) check $$@ $$(STAMP_FILES.$$@))$$(call dry-note,$3,$1)
+endef
+
+# As a stage's last recipe line, $(call consumed,STAMP) records the inputs as they were when it started
+consumed = $(remade)$(shell $(STAMP_SH) record $1 $(STAMP_FILES.$1))mv $1.next $1 && touch -d @0 $1 && rm -f $1.seen
+
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+remade = $(eval REMADE += $@)
+dry-note = $(if $(DRY_RUN),$(if $(filter $1,$(REMADE)),$(info make: left out until the stages before it have run: $(2:$(CURDIR)/%=%))))
+
 # SRAM timing views for each corner, without power, for the abstract and sign-off
 SRAM_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(foreach corner,ss tt ff,build/views/$(macro)_$(corner).lib))
 
@@ -19,9 +66,13 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/cabac_tile/base
 TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl) \
   $(wildcard flow/cabac_tile/*) constraints/cabac_tile.func.sdc
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The flow also goes by the dates of its hooks, which would redo stages that the stamps found current. Every
+# input that the flow watches is stamped and clears the results when it changes, so the flow is told that
+# they are old (-o).
 TILE_FLOW = $(FLOW) DESIGN_CONFIG=$(abspath flow/cabac_tile/config.mk) WORK_HOME=$(TILE_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) DONT_USE_CELLS="$(TILE_DONT_USE)" \
-  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
+  $(foreach hook,macros.tcl pdn.tcl,-o $(abspath flow/cabac_tile/$(hook)))
 TILE_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/cabac_tile.func.sdc) $(ROUTER)
 TILE_ABSTRACT = $(TILE_WORK)/abstract
 
@@ -30,20 +81,28 @@ TILE_ABSTRACT = $(TILE_WORK)/abstract
 
 synth-tile: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) constraints/cabac_tile.func.sdc tools/synth.tcl
+TILE_SYNTH_INPUTS = $(STAMPS)/tile-synth.sha256
+$(eval $(call stage-inputs,$(TILE_SYNTH_INPUTS),$(TILE_RTL) constraints/cabac_tile.func.sdc tools/synth.tcl))
+
+$(TILE_NETLIST): $(TILE_SYNTH_INPUTS)
 	rm -rf $(TILE_SYNTH)/rtl && mkdir -p $(TILE_SYNTH)/rtl
 	cp $(TILE_RTL) $(TILE_SYNTH)/rtl/
 	printf '%s\n' $(addprefix $(abspath $(TILE_SYNTH))/rtl/,$(notdir $(TILE_RTL))) > $(TILE_SYNTH)/files.f
 	$(SYNTHESIZE) top=cabac_tile files=$(TILE_SYNTH)/files.f sdc=constraints/cabac_tile.func.sdc \
 	  out=$(TILE_SYNTH) reset=rst_n 2>&1 | tee $(TILE_SYNTH)/synth.log
+	@$(call consumed,$(TILE_SYNTH_INPUTS))
 
 # The flow's own synthesis step only copies our netlist into place. The flow is told that this copy is old
 # (-o), so every later stage is cleared here whenever the netlist or the flow's settings change.
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_FLOW_FILES)
+TILE_FLOW_INPUTS = $(TILE_WORK)/stamps/flow.sha256
+$(eval $(call stage-inputs,$(TILE_FLOW_INPUTS),$(TILE_NETLIST) $(TILE_FLOW_FILES),$(TILE_NETLIST)))
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_FLOW_INPUTS)
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_ABSTRACT)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $@
 	cp flow/cabac_tile/flow.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	@$(call consumed,$(TILE_FLOW_INPUTS))
 
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 
@@ -90,7 +149,10 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_WORK)/grt_timing.log
 # Final database, DEF and GDS, copied where sign-off reads them, and timing on extracted parasitics
 finish-tile: $(TILE_WORK)/final_timing.log
 
-$(TILE_WORK)/final_timing.log: $(TILE_RESULTS)/5_route.odb flow/common/final_rc.tcl
+TILE_FINISH_INPUTS = $(TILE_WORK)/stamps/finish.sha256
+$(eval $(call stage-inputs,$(TILE_FINISH_INPUTS),flow/common/final_rc.tcl))
+
+$(TILE_WORK)/final_timing.log: $(TILE_RESULTS)/5_route.odb $(TILE_FINISH_INPUTS)
 	$(TILE_FLOW) finish
 	mkdir -p $(TILE_WORK)/final
 	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final/cabac_tile.def
@@ -98,13 +160,18 @@ $(TILE_WORK)/final_timing.log: $(TILE_RESULTS)/5_route.odb flow/common/final_rc.
 	ODB=$(TILE_RESULTS)/6_final.odb REPORT=$(TILE_WORK)/final_timing.rpt PROPAGATED=1 PARASITICS=extracted \
 	  $(TILE_REPORT) -log $@.tmp flow/common/report_stage.tcl
 	mv $@.tmp $@
+	@$(call consumed,$(TILE_FINISH_INPUTS))
 
 # Abstract of the routed tile: LEF, and a Liberty view for each corner, each written in a session of its own
 abstract-tile: $(TILE_ABSTRACT)/cabac_tile.lef
 
 # The views are timed on the extracted parasitics of the final report, so the top sees the routed insertion
 # delay, and without the input driving cell, which the top's own drivers replace.
-$(TILE_ABSTRACT)/cabac_tile.lef: $(TILE_WORK)/final_timing.log flow/common/abstract.tcl $(SRAM_LIBS)
+TILE_ABSTRACT_INPUTS = $(TILE_WORK)/stamps/abstract.sha256
+$(eval $(call stage-inputs,$(TILE_ABSTRACT_INPUTS),$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+  flow/common/abstract.tcl constraints/cabac_tile.func.sdc $(SRAM_LIBS),$(TILE_WORK)/final_timing.log $(SRAM_LIBS)))
+
+$(TILE_ABSTRACT)/cabac_tile.lef: $(TILE_ABSTRACT_INPUTS)
 	mkdir -p $(TILE_ABSTRACT)
 	grep -v '^set_driving_cell' constraints/cabac_tile.func.sdc > $(TILE_ABSTRACT)/abstract.sdc
 	for corner in ss tt ff; do \
@@ -112,6 +179,7 @@ $(TILE_ABSTRACT)/cabac_tile.lef: $(TILE_WORK)/final_timing.log flow/common/abstr
 	    CORNER=$$corner OUT=$(TILE_ABSTRACT) SRAM_VIEWS=$(abspath build/views) FLOW_HOME=$(FLOW_HOME) \
 	    $(ROUTER) -log $(TILE_ABSTRACT)/abstract_$$corner.log flow/common/abstract.tcl || exit 1; \
 	done
+	@$(call consumed,$(TILE_ABSTRACT_INPUTS))
 
 equiv-tile: $(TILE_NETLIST)
 	$(EQUIVALENCE) --top cabac_tile --files $(TILE_SYNTH)/files.f --netlist $(TILE_NETLIST) \
@@ -147,9 +215,13 @@ TOP_SDC = $(abspath constraints/gisors_cabac.func.sdc)
 TOP_FLOW_SDC = $(abspath flow/gisors_cabac/flow.sdc)
 TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
   post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl set_rc.tcl final_rc.tcl) $(TOP_SDC) $(TOP_FLOW_SDC)
+# As for the tile, the watched hooks and the tile's views are old to the flow
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) DONT_USE_CELLS="$(TILE_DONT_USE)" \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  TILE_VIEWS=$(TILE_ABSTRACT) ADDITIONAL_GDS=$(TILE_WORK)/final/cabac_tile.gds \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+  $(foreach hook,io.tcl floorplan.tcl pdn.tcl,-o $(abspath flow/gisors_cabac/$(hook))) \
+  $(foreach view,cabac_tile.lef cabac_tile_ss.lib cabac_tile_tt.lib cabac_tile_ff.lib,-o $(TILE_ABSTRACT)/$(view))
 TOP_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) BLOCK_MASTER=cabac_tile EXTRA_LIBS_SLOW=$(TILE_ABSTRACT)/cabac_tile_ss.lib \
   EXTRA_LIBS_FAST=$(TILE_ABSTRACT)/cabac_tile_ff.lib $(ROUTER)
 
@@ -158,11 +230,15 @@ TOP_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) BLOCK_MASTER=cabac_tile EXTRA
 
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) constraints/gisors_cabac.func.sdc tools/synth.tcl
+TOP_SYNTH_INPUTS = $(TOP_WORK)/stamps/synth.sha256
+$(eval $(call stage-inputs,$(TOP_SYNTH_INPUTS),$(TOP_RTL) constraints/gisors_cabac.func.sdc tools/synth.tcl))
+
+$(TOP_NETLIST): $(TOP_SYNTH_INPUTS)
 	mkdir -p $(TOP_SYNTH)
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_SYNTH)/files.f
 	$(SYNTHESIZE) top=gisors_cabac files=$(TOP_SYNTH)/files.f sdc=constraints/gisors_cabac.func.sdc \
 	  out=$(TOP_SYNTH) blackbox=cabac_tile 2>&1 | tee $(TOP_SYNTH)/synth.log
+	@$(call consumed,$(TOP_SYNTH_INPUTS))
 
 # Cells and registers by unit, from a second synthesis that keeps the hierarchy
 synth-top-units: $(TOP_NETLIST)
@@ -178,11 +254,17 @@ top-standin:
 
 # The flow's own synthesis step only copies the netlist into place, on the tile abstract. As for the tile, the
 # later stages are cleared when an input changes.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TILE_ABSTRACT)/cabac_tile.lef $(TOP_FLOW_FILES)
+TOP_FLOW_INPUTS = $(TOP_WORK)/stamps/flow.sha256
+$(eval $(call stage-inputs,$(TOP_FLOW_INPUTS),$(TOP_NETLIST) $(TILE_ABSTRACT)/cabac_tile.lef \
+  $(foreach corner,ss tt ff,$(TILE_ABSTRACT)/cabac_tile_$(corner).lib) $(TOP_FLOW_FILES),$(TOP_NETLIST) \
+  $(TILE_ABSTRACT)/cabac_tile.lef))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_FLOW_INPUTS)
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(call consumed,$(TOP_FLOW_INPUTS))
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
@@ -230,7 +312,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/grt_timing.log
 # Final database, DEF and GDS with the tiles merged, copied where sign-off reads them
 finish-top: $(TOP_WORK)/final_timing.log
 
-$(TOP_WORK)/final_timing.log: $(TOP_RESULTS)/5_route.odb
+TOP_FINISH_INPUTS = $(TOP_WORK)/stamps/finish.sha256
+$(eval $(call stage-inputs,$(TOP_FINISH_INPUTS),$(TILE_WORK)/final/cabac_tile.gds,$(TILE_WORK)/final_timing.log))
+
+$(TOP_WORK)/final_timing.log: $(TOP_RESULTS)/5_route.odb $(TOP_FINISH_INPUTS)
 	$(TOP_FLOW) finish
 	mkdir -p $(TOP_WORK)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final/gisors_cabac.def
@@ -238,6 +323,7 @@ $(TOP_WORK)/final_timing.log: $(TOP_RESULTS)/5_route.odb
 	ODB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_WORK)/final_timing.rpt PROPAGATED=1 PARASITICS=extracted \
 	  $(TOP_REPORT) -log $@.tmp flow/common/report_stage.tcl
 	mv $@.tmp $@
+	@$(call consumed,$(TOP_FINISH_INPUTS))
 
 # The routed top and tiles timed flat at SS and FF: clock arrival at every flop of both levels, and the
 # paths across the tile boundary
@@ -253,8 +339,12 @@ flat-clock-top: $(TOP_WORK)/final_timing.log
 
 sram-views: $(SRAM_LIBS)
 
-$(SRAM_LIBS) &: scripts/make_sram_views.py
+SRAM_INPUTS = $(STAMPS)/sram-views.sha256
+$(eval $(call stage-inputs,$(SRAM_INPUTS),scripts/make_sram_views.py))
+
+$(SRAM_LIBS) &: $(SRAM_INPUTS)
 	python3 scripts/make_sram_views.py --out build/views --check
+	@$(call consumed,$(SRAM_INPUTS))
 
 check-targets: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 	ODB=$(TILE_RESULTS)/3_place.odb REPORT=$(TILE_WORK)/targets.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
@@ -352,3 +442,6 @@ ci-fourstate:
 # The testbench's mutant check at the top, where every tile copy is drawn from
 ci-mutants:
 	signoff run signoff/gisors_cabac.toml --only mutants --out build/signoff/mutants_gisors_cabac
+
+# Stamps are brought up to date before make looks at any date
+STAMPED := $(shell $(STAMP_SH) $(foreach stamp,$(STAMP_LIST),check $(stamp) $(STAMP_FILES.$(stamp));))
