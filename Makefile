@@ -356,6 +356,88 @@ check-targets: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 	$(MAKE) -C tests/targets test
 
 # ---------------------------------------------------------------------------
+# Sign-off: both levels to GDS, the sign-off runs and our own checks on the layouts
+# ---------------------------------------------------------------------------
+
+# Sign-off runs share the machine with the flow, so their cores are capped
+SIGNOFF = signoff run -j $(SIGNOFF_CORES)
+SIGNOFF_CORES ?= 6
+
+# $(call run-steps,NAME,JOBS,STEPS,VARIABLES) makes every step with -k, so that each runs whatever another
+# did, then lists the steps that failed and fails. A step whose prerequisite failed counts as failed.
+define run-steps
+	@rm -rf build/steps/$1 && mkdir -p build/steps/$1 && date +%s > build/steps/$1/start
+	-@$(MAKE) --no-print-directory -k -j $2 $(if $(filter-out 1,$2),--output-sync=target) $4 \
+	  $(addprefix build/steps/$1/,$(addsuffix .pass,$3))
+	@start=$$(cat build/steps/$1/start); failed=""; passed=0; \
+	for step in $3; do \
+	  if [ -f build/steps/$1/$$step.pass ]; then \
+	    passed=$$((passed + 1)); seconds=$$(($$(cat build/steps/$1/$$step.pass) - start)); \
+	    printf '$1: %s passed at %d:%02d\n' $$step $$((seconds / 60)) $$((seconds % 60)); \
+	  else \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	seconds=$$(($$(date +%s) - start)); \
+	printf '$1: %d:%02d in all\n' $$((seconds / 60)) $$((seconds % 60)); \
+	if [ -n "$$failed" ]; then echo "$1: failed:$$failed"; fi; \
+	echo "$1: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+endef
+
+build/steps/signoff/%.pass: %
+	@date +%s > $@
+
+# The scripts of the last three steps are being written: until they exist, make stops on the missing file
+SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top fourstate scan-flush check-targets flat-clock-top \
+  flat-timing-top ir-north-off upf-check
+
+.PHONY: signoff layout-tile layout-top signoff-tile signoff-top fourstate scan-flush flat-timing-top ir-north-off \
+  upf-check
+
+# One step at a time, because a whole sign-off run takes most of the machine
+signoff:
+	$(call run-steps,signoff,1,$(SIGNOFF_STEPS))
+
+layout-tile: finish-tile abstract-tile
+
+layout-top: finish-top
+
+# The configurations read the layouts of the default work folders
+signoff-tile: finish-tile abstract-tile
+	$(SIGNOFF) signoff/cabac_tile.toml --out build/signoff/cabac_tile
+
+signoff-top: finish-top
+	$(SIGNOFF) signoff/gisors_cabac.toml --out build/signoff/gisors_cabac
+
+fourstate:
+	$(MAKE) -C tests/fourstate all
+
+scan-flush: finish-tile finish-top
+	$(MAKE) -C tests/scan all TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb
+
+# Flat timing of the routed top and tiles in every mode and corner
+flat-timing-top: flow/gisors_cabac/flat_timing.tcl $(TOP_WORK)/final_timing.log
+	mkdir -p $(TOP_WORK)/flat
+	for mode in func func_north_off scan_shift; do for corner in ss tt ff; do \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    SDC=$(abspath constraints/gisors_cabac.$$mode.sdc) SRAM_VIEWS=$(abspath build/views) FLOW_HOME=$(FLOW_HOME) \
+	    REPORT=$(TOP_WORK)/flat/$${mode}_$$corner.rpt RESULT=$(TOP_WORK)/flat/$${mode}_$$corner.txt \
+	    $(ROUTER) -log $(TOP_WORK)/flat/$${mode}_$$corner.log $< > /dev/null || exit 1; \
+	done; done
+
+# Static drop on VDD with the north row's rail off
+ir-north-off: flow/gisors_cabac/ir_north_off.tcl $(TOP_WORK)/final_timing.log
+	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(abspath constraints/gisors_cabac.func_north_off.sdc) \
+	  FLOW_HOME=$(FLOW_HOME) REPORT=$(TOP_WORK)/ir_north_off.rpt $(ROUTER) -log $(TOP_WORK)/ir_north_off.log $<
+
+# The power intent read against the routed top
+upf-check: flow/gisors_cabac/upf_check.tcl $(TOP_WORK)/final_timing.log
+	UPF=$(abspath upf/gisors_cabac.upf) ODB=$(TOP_RESULTS)/6_final.odb NETLIST=$(TOP_RESULTS)/6_final.v \
+	  FLOW_HOME=$(FLOW_HOME) REPORT=$(TOP_WORK)/upf_check.rpt $(ROUTER) -log $(TOP_WORK)/upf_check.log $<
+
+# ---------------------------------------------------------------------------
 # Stage checks and continuous integration
 # ---------------------------------------------------------------------------
 
@@ -383,10 +465,6 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 	for fault in 'MISS constraint' 'MISS timing' 'overlap' 'not fixed' 'supply pin'; do \
 	  grep -q "$$fault" $(TILE_WORK)/plant/verdict.txt || { echo "planted fault not found: $$fault"; exit 1; }; \
 	done
-
-# Sign-off runs share the machine with the flow, so their cores are capped
-SIGNOFF = signoff run -j $(SIGNOFF_CORES)
-SIGNOFF_CORES ?= 6
 
 # Every step runs, and the target fails at the end if any step failed
 CI_STEPS = ci-model ci-unit ci-fourstate ci-function ci-mutants ci-tile-flow ci-equivalence ci-early ci-targets
@@ -436,8 +514,7 @@ equiv-top: $(TOP_NETLIST)
 	  --reset core_rst_n=0 --reset cfg_rst_n=0 --reset axi_rst_n=0 \
 	  --const scan_en=0 --const scan_mode=0 --remove-port scan_out
 
-ci-fourstate:
-	$(MAKE) -C tests/fourstate all
+ci-fourstate: fourstate
 
 # The testbench's mutant check at the top, where every tile copy is drawn from
 ci-mutants:
