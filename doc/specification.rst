@@ -922,3 +922,25 @@ regfile write enable held high rewrites a free row, and a north root gate's
 test enable held high runs the clock of a tile held in reset); the power-cycle
 run's checks fail on both. Two more in the bit packer never change its state
 from reset, which induction proves.
+
+Layout checks of our own. These cover what the sign-off command does not
+judge, and each fails on a planted bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+   * - scan flush (``tests/scan``)
+     - traces every chain through the routed netlists of both levels and
+       shifts a pattern through all 16 chains after the PMU acknowledge
+   * - flat timing (``make flat-timing-top``)
+     - times both routed netlists together, with the tile's parasitics read
+       for each copy, in every mode at SS, TT and FF
+   * - targets (``make check-targets-final``)
+     - utilization, channels, pin sides and orientation, layers, SLVT share,
+       insertion and skew across the hierarchy, and the drop on VDD with the
+       north row off
+   * - power intent (``make upf-check``)
+     - reads the UPF in the router and holds its domains and supplies against
+       the routed top
