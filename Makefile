@@ -70,8 +70,9 @@ TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl sca
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The flow also goes by the dates of its hooks, which would redo stages that the stamps found current. Every
 # input that the flow watches is stamped and clears the results when it changes, so the flow is told that
-# they are old (-o).
-TILE_FLOW = $(FLOW) DESIGN_CONFIG=$(abspath flow/cabac_tile/config.mk) WORK_HOME=$(TILE_WORK) \
+# they are old (-o). Its makefile writes some files as side effects, so it runs one job at a time and stops
+# at the first error, even under make -j -k.
+TILE_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/cabac_tile/config.mk) WORK_HOME=$(TILE_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) DONT_USE_CELLS="$(TILE_DONT_USE)" \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
   $(foreach hook,macros.tcl pdn.tcl,-o $(abspath flow/cabac_tile/$(hook)))
@@ -218,7 +219,7 @@ TOP_FLOW_SDC = $(abspath flow/gisors_cabac/flow.sdc)
 TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
   post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl set_rc.tcl final_rc.tcl) $(TOP_SDC) $(TOP_FLOW_SDC)
 # As for the tile, the watched hooks and the tile's views are old to the flow
-TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
+TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) DONT_USE_CELLS="$(TILE_DONT_USE)" \
   TILE_VIEWS=$(TILE_ABSTRACT) ADDITIONAL_GDS=$(TILE_WORK)/final/cabac_tile.gds \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
@@ -483,7 +484,7 @@ upf-check: flow/gisors_cabac/upf_check.tcl $(TOP_WORK)/final_timing.log
 # ---------------------------------------------------------------------------
 
 .PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-tile-flow ci-equivalence \
-  ci-early ci-targets
+  ci-early ci-early-tile ci-early-top ci-targets ci-coverage ci-coverage-top ci-coverage-tile
 
 # The placed tile in both modes: names that match nothing, untimed endpoints, macro placement, supply pins
 check-stage-tile: $(TILE_WORK)/place_timing.log
@@ -507,15 +508,18 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 	  grep -q "$$fault" $(TILE_WORK)/plant/verdict.txt || { echo "planted fault not found: $$fault"; exit 1; }; \
 	done
 
-# Every step runs, and the target fails at the end if any step failed
-CI_STEPS = ci-model ci-unit ci-fourstate ci-function ci-mutants ci-tile-flow ci-equivalence ci-early ci-targets
+# Steps run side by side in CI_JOBS jobs of at most three cores each, which keeps CI within the machine's 15
+# cores. The longest steps are listed first, so that they start first.
+CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function ci-fourstate \
+  ci-unit ci-model
+CI_JOBS = 5
+CI_CORES = FLOW_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=2 SIGNOFF_CORES=3
+
+build/steps/ci/%.pass: %
+	@date +%s > $@
 
 ci:
-	@failed=""; for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
-	echo "ci: every step passed"
+	$(call run-steps,ci,$(CI_JOBS),$(CI_STEPS),$(CI_CORES))
 
 ci-model:
 	python3 tests/model/test_model.py
@@ -538,12 +542,14 @@ ci-tile-flow: place-tile check-stage-tile check-stage-plant
 
 ci-equivalence: equiv-tile-placed equiv-top
 
-ci-early: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log $(SRAM_LIBS)
-	$(SIGNOFF) signoff/cabac_tile.toml --early $(TILE_WORK)/3_place.def --out build/signoff/early_tile; \
-	tile=$$?; \
-	$(SIGNOFF) signoff/gisors_cabac.toml --early $(TOP_WORK)/3_place.def --out build/signoff/early_top; \
-	top=$$?; \
-	test $$tile -eq 0 && test $$top -eq 0
+# The tile's early check starts as soon as the tile is placed
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: $(TILE_WORK)/place_timing.log $(SRAM_LIBS)
+	$(SIGNOFF) signoff/cabac_tile.toml --early $(TILE_WORK)/3_place.def --out build/signoff/early_tile
+
+ci-early-top: $(TOP_WORK)/place_timing.log $(SRAM_LIBS)
+	$(SIGNOFF) signoff/gisors_cabac.toml --early $(TOP_WORK)/3_place.def --out build/signoff/early_top
 
 ci-targets: check-targets
 
@@ -559,7 +565,17 @@ ci-fourstate: fourstate
 
 # The testbench's mutant check at the top, where every tile copy is drawn from
 ci-mutants:
-	signoff run signoff/gisors_cabac.toml --only mutants --out build/signoff/mutants_gisors_cabac
+	$(SIGNOFF) signoff/gisors_cabac.toml --only mutants --out build/signoff/mutants_gisors_cabac
+
+# Line and branch coverage from RTL freeze on. The top's bench also drives the tiles, but each
+# configuration is judged on its own RTL, so the tile, whose RTL is a part of the top's, has a run too.
+ci-coverage: ci-coverage-top ci-coverage-tile
+
+ci-coverage-top:
+	$(SIGNOFF) signoff/gisors_cabac.toml --only coverage --out build/signoff/coverage_gisors_cabac
+
+ci-coverage-tile:
+	$(SIGNOFF) signoff/cabac_tile.toml --only coverage --out build/signoff/coverage_cabac_tile
 
 # Stamps are brought up to date before make looks at any date
 STAMPED := $(shell $(STAMP_SH) $(foreach stamp,$(STAMP_LIST),check $(stamp) $(STAMP_FILES.$(stamp));))
