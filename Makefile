@@ -338,7 +338,7 @@ flat-clock-top: $(TOP_WORK)/final_timing.log
 	    SRAM_VIEWS=$(abspath build/views) REPORT=$(TOP_WORK)/flat/flat_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
 	    $(ROUTER) -log $(TOP_WORK)/flat/flat_$$corner.log flow/gisors_cabac/flat_clock.tcl > /dev/null || exit 1; \
 	done
-	grep -h -e flops -e wns $(TOP_WORK)/flat/flat_ss.log $(TOP_WORK)/flat/flat_ff.log
+	grep -h -e corner -e flops -e wns -e 'clk pin' $(TOP_WORK)/flat/flat_ss.log $(TOP_WORK)/flat/flat_ff.log
 
 sram-views: $(SRAM_LIBS)
 
@@ -430,12 +430,11 @@ endef
 build/steps/signoff/%.pass: %
 	@date +%s > $@
 
-# The scripts of the last three steps are being written: until they exist, make stops on the missing file
-SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top fourstate scan-flush check-targets flat-clock-top \
-  flat-timing-top ir-north-off upf-check
+SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top fourstate scan-flush flat-clock-top \
+  check-targets-final flat-timing-top upf-check plants
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top fourstate scan-flush flat-timing-top ir-north-off \
-  upf-check
+  upf-check flat-timing-plant ir-north-off-plant check-targets-final check-targets-final-plant upf-plant plants
 
 # One step at a time, because a whole sign-off run takes most of the machine
 signoff:
@@ -458,26 +457,101 @@ fourstate:
 scan-flush: finish-tile finish-top
 	$(MAKE) -C tests/scan all TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb
 
-# Flat timing of the routed top and tiles in every mode and corner
-flat-timing-top: flow/gisors_cabac/flat_timing.tcl $(TOP_WORK)/final_timing.log
-	mkdir -p $(TOP_WORK)/flat
-	for mode in func func_north_off scan_shift; do for corner in ss tt ff; do \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    SDC=$(abspath constraints/gisors_cabac.$$mode.sdc) SRAM_VIEWS=$(abspath build/views) FLOW_HOME=$(FLOW_HOME) \
-	    REPORT=$(TOP_WORK)/flat/$${mode}_$$corner.rpt RESULT=$(TOP_WORK)/flat/$${mode}_$$corner.txt \
-	    $(ROUTER) -log $(TOP_WORK)/flat/$${mode}_$$corner.log $< > /dev/null || exit 1; \
-	done; done
+# Flat timing of the routed top with the routed tiles in every mode at SS, TT and FF, on the netlists and
+# parasitics of the sign-off runs named here, or the flow's final ones where a run lacks them
+FLAT_TOP ?= build/signoff/gisors_cabac
+FLAT_TILE ?= build/signoff/cabac_tile
+FLAT_TIMING = python3 flow/gisors_cabac/flat_timing.py run --router "$(ROUTER)" --flow-home $(FLOW_HOME) \
+  --sram-views $(abspath build/views) --top-signoff $(FLAT_TOP) --top-results $(TOP_RESULTS)
 
-# Static drop on VDD with the north row's rail off
-ir-north-off: flow/gisors_cabac/ir_north_off.tcl $(TOP_WORK)/final_timing.log
-	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(abspath constraints/gisors_cabac.func_north_off.sdc) \
-	  FLOW_HOME=$(FLOW_HOME) REPORT=$(TOP_WORK)/ir_north_off.rpt $(ROUTER) -log $(TOP_WORK)/ir_north_off.log $<
+flat-timing-top: $(SRAM_LIBS) $(TOP_WORK)/final_timing.log
+	$(FLAT_TIMING) --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --out $(TOP_WORK)/flat_timing
 
-# The power intent read against the routed top
-upf-check: flow/gisors_cabac/upf_check.tcl $(TOP_WORK)/final_timing.log
-	UPF=$(abspath upf/gisors_cabac.upf) ODB=$(TOP_RESULTS)/6_final.odb NETLIST=$(TOP_RESULTS)/6_final.v \
-	  FLOW_HOME=$(FLOW_HOME) REPORT=$(TOP_WORK)/upf_check.rpt $(ROUTER) -log $(TOP_WORK)/upf_check.log $<
+# The same check must fail on a tile without parasitics and on a shift clock that no path meets
+flat-timing-plant: $(SRAM_LIBS)
+	rm -rf $(TOP_WORK)/flat_plant && mkdir -p $(TOP_WORK)/flat_plant/tile/layout
+	ln -s $(abspath $(FLAT_TILE))/layout/final.v $(TOP_WORK)/flat_plant/tile/layout/final.v
+	! $(FLAT_TIMING) --tile-signoff $(TOP_WORK)/flat_plant/tile --out $(TOP_WORK)/flat_plant/spef \
+	  > $(TOP_WORK)/flat_plant/spef.txt
+	grep "^FAIL missing input: tile" $(TOP_WORK)/flat_plant/spef.txt
+	! $(FLAT_TIMING) --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --modes scan_shift --corners ss \
+	  --sdc scan_shift=tests/flat/shift_tight.sdc --out $(TOP_WORK)/flat_plant/clock > $(TOP_WORK)/flat_plant/clock.txt
+	grep -E "^FAIL scan_shift/ss: setup -[0-9]{4,}" $(TOP_WORK)/flat_plant/clock.txt
+
+# Routed targets: the routed layouts, their flat clock logs (make flat-clock-top) and the bump map
+FINAL_TILE_RESULTS ?= $(TILE_RESULTS)
+FINAL_TOP_RESULTS ?= $(TOP_RESULTS)
+FINAL_FLAT ?= $(TOP_WORK)/flat
+FINAL_BUMPS ?= $(TOP_WORK)/bumps.toml
+FINAL_OUT ?= $(TOP_WORK)/targets_final
+IR_OUT ?= $(TOP_WORK)/ir
+# The tile at its sign-off power, and the top's own cells at sign-off's figure for them (154.0 mW in all,
+# less eight tiles). An empty TOP_POWER_MW takes the router's analysis at default activity.
+TILE_POWER_MW ?= 17.1
+TOP_POWER_MW ?= 17.1
+IR_RUN = ODB=$(FINAL_TOP_RESULTS)/6_final.odb SPEF=$(FINAL_TOP_RESULTS)/6_final.spef SDC=$(TOP_SDC) \
+  TILE_LIB=$(TILE_ABSTRACT)/cabac_tile_tt.lib BUMPS=$(FINAL_BUMPS) TILE_POWER_MW=$(TILE_POWER_MW) \
+  TOP_POWER_MW=$(TOP_POWER_MW) OUT=$(IR_OUT) FLOW_HOME=$(FLOW_HOME)
+
+# Static drop on VDD with the north row off, and on both rails with every tile on beside sign-off's figures
+ir-north-off: $(TOP_WORK)/final_timing.log
+	mkdir -p $(IR_OUT)
+	for run in VDD:off VDD:on VDD_SW:on; do \
+	  rail=$${run%:*}; north=$${run#*:}; \
+	  $(IR_RUN) RAIL=$$rail NORTH=$$north $(ROUTER) -log $(IR_OUT)/$${rail}_north_$$north.log \
+	    flow/gisors_cabac/ir_north_off.tcl > /dev/null || exit 1; \
+	done
+	grep -h '^drop' $(IR_OUT)/VDD_north_off.log $(IR_OUT)/VDD_north_on.log $(IR_OUT)/VDD_SW_north_on.log
+
+ir-north-off-plant: check-targets-final
+	python3 tests/targets/plant_ir.py --router "$(ROUTER)" --results $(FINAL_TOP_RESULTS) --sdc $(TOP_SDC) \
+	  --tile-lib $(TILE_ABSTRACT)/cabac_tile_tt.lib --bumps $(FINAL_BUMPS) --report $(FINAL_OUT)/top_routed.json \
+	  --clock $(FINAL_FLAT)/flat_ss.log --clock $(FINAL_FLAT)/flat_ff.log --tile-power-mw $(TILE_POWER_MW) \
+	  --top-power-mw "$(TOP_POWER_MW)" --out $(IR_OUT)/plant
+
+check-targets-final: ir-north-off
+	for log in $(FINAL_FLAT)/flat_ss.log $(FINAL_FLAT)/flat_ff.log; do \
+	  test $$log -nt $(FINAL_TOP_RESULTS)/6_final.odb || { echo "$$log is missing or older than the layout"; exit 1; }; \
+	done
+	mkdir -p $(FINAL_OUT)
+	ODB=$(FINAL_TILE_RESULTS)/3_place.odb REPORT=$(FINAL_OUT)/tile_placed.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
+	ODB=$(FINAL_TILE_RESULTS)/6_final.odb REPORT=$(FINAL_OUT)/tile_routed.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
+	ODB=$(FINAL_TOP_RESULTS)/6_final.odb REPORT=$(FINAL_OUT)/top_routed.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
+	python3 scripts/check_targets.py --level tile --report $(FINAL_OUT)/tile_placed.json \
+	  --config flow/cabac_tile/config.mk; placed=$$?; \
+	python3 scripts/check_targets.py --level tile --stage routed --report $(FINAL_OUT)/tile_routed.json \
+	  --config flow/cabac_tile/config.mk; tile=$$?; \
+	python3 scripts/check_targets.py --level top --stage routed --report $(FINAL_OUT)/top_routed.json \
+	  --config flow/gisors_cabac/config.mk --clock $(FINAL_FLAT)/flat_ss.log --clock $(FINAL_FLAT)/flat_ff.log \
+	  --ir $(IR_OUT)/VDD_north_off.log; top=$$?; \
+	test $$placed -eq 0 && test $$tile -eq 0 && test $$top -eq 0
+
+check-targets-final-plant:
+	$(MAKE) -C tests/targets test
+
+# Power intent, read by the router and held against the routed top (UPF_ODB picks another database)
+UPF_ODB ?= $(TOP_RESULTS)/6_final.odb
+UPF_WORK = $(abspath build/upf_check)
+
+upf-check: $(TOP_WORK)/final_timing.log
+	mkdir -p $(UPF_WORK)
+	ODB=$(UPF_ODB) UPF=$(abspath upf/gisors_cabac.upf) OUT=$(UPF_WORK) $(ROUTER) flow/gisors_cabac/upf_check.tcl \
+	  > $(UPF_WORK)/upf_check.log 2>&1 || { tail -40 $(UPF_WORK)/upf_check.log; exit 1; }
+	grep "^upf check" $(UPF_WORK)/upf_check.log
+
+# Bad input: u_tile_n3 left out of PD_NORTH, which puts it in PD_AON while its VDD pin is on VDD_SW
+upf-plant:
+	mkdir -p $(UPF_WORK)/plant
+	sed -e 's/ u_tile_n3}/}/' upf/gisors_cabac.upf > $(UPF_WORK)/plant/gisors_cabac.upf
+	! cmp -s upf/gisors_cabac.upf $(UPF_WORK)/plant/gisors_cabac.upf
+	! ODB=$(UPF_ODB) UPF=$(UPF_WORK)/plant/gisors_cabac.upf OUT=$(UPF_WORK)/plant $(ROUTER) \
+	  flow/gisors_cabac/upf_check.tcl > $(UPF_WORK)/plant/upf_check.log 2>&1
+	grep "^upf check" $(UPF_WORK)/plant/upf_check.log
+	grep -q "ERROR u_tile_n3 is in PD_AON, not PD_NORTH" $(UPF_WORK)/plant/upf_check.log
+	grep -q "ERROR u_tile_n3/VDD of PD_AON is on VDD_SW, not VDD" $(UPF_WORK)/plant/upf_check.log
+
+# Each layout check of our own, shown failing on its bad input (the scan flush runs its own in scan-flush)
+plants: flat-timing-plant ir-north-off-plant check-targets-final-plant upf-plant
 
 # ---------------------------------------------------------------------------
 # Stage checks and continuous integration
