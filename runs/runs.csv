@@ -67,3 +67,4 @@ top-route-4,2026-12-20,17e8ac4,top,detailed route,33.4,0.0,5.3,0,0,,162337,funct
 ci-4,2026-12-20,791aa20,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone: every step passed in 21 min, with the top's mutant check, the four-state runs and the top's equivalence proof
 tile-signoff-4,2026-12-20,b35cdb0,tile,sign-off,35.0,,8.4,,0,,20080,SIGNOFF OPEN on tile-route-2 with the RTL of 5ef34bf: 27 checks pass; mutants 83% (25 of 30) open in signoff/pending; gatesim 24 of 24; lines 98.5% and branches 98.8%
 top-route-5,2026-12-20,035a51e,top,detailed route,26.0,0.0,8.1,0,0,91352,161923,denser mesh and bump grid of each rail; north clamps and their input nets kept from repair (408 of 408 outputs reach an AND2 clamp directly, 263 on top-route-4); 3621 hold buffers; scan flush of the 16 chains and the UPF check pass; DEF and GDS in build/gisors_cabac/final
+top-signoff-4,2026-12-20,0480548,top,sign-off,60.3,,8.1,,0,,71516,SIGNOFF OPEN on top-route-5 in 64 min: 27 checks pass; size 45789 of 42000 and levels (tile OPEN) open in signoff/pending; drop VDD 0.93% VDD_SW 1.29% VSS 1.44%; gatesim 24 of 24; no V6 marker; figures written to runs/signoff.csv

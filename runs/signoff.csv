@@ -20,16 +20,16 @@ gisors_cabac,bench_tile_bypass_bins_per_cycle,7.9946
 gisors_cabac,bench_tile_ctx_bins_per_cycle,0.9985
 gisors_cabac,bench_workload_cycles,8391
 gisors_cabac,bypass_lane_efficiency,0.999325
-gisors_cabac,cell_area_um2,10099
+gisors_cabac,cell_area_um2,10027.7
 gisors_cabac,core_area_um2,20504.9
 gisors_cabac,die_area_um2,107303
 gisors_cabac,excepted_endpoints,18
 gisors_cabac,exceptions,9
-gisors_cabac,hold_slack_ns,0.008667
+gisors_cabac,hold_slack_ns,0.008052
 gisors_cabac,max_delays_ns,1
 gisors_cabac,period_ns,1.25
-gisors_cabac,power_mw,154.018
-gisors_cabac,setup_slack_ns,0.116305
+gisors_cabac,power_mw,154.122
+gisors_cabac,setup_slack_ns,0.060344
 gisors_cabac,synth_cells,46454
 gisors_cabac,timed_endpoints,81628
-gisors_cabac,wire_length_um,610464
+gisors_cabac,wire_length_um,593878
