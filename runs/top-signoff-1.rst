@@ -177,9 +177,9 @@ third run's windows) and none in a rule that stock blocks keep::
    * - drop on VDD, VDD_SW and VSS
      - 1.62%, 2.09%, 1.74%
      - 0.93%, 1.29%, 1.44%
-   * - bumps on VDD, VDD_SW and VSS
-     - 45, 25 and 85, 12.5 um apart across rails
-     - 27, 18 and 40, on a 50 um grid for each rail
+   * - feed points on VDD, VDD_SW and VSS
+     - 135, 75 and 255, from bumps 12.5 um apart across rails
+     - 81, 54 and 112, from bumps on a 50 um grid for each rail
    * - V6 spacing markers
      - 39,274
      - 0
