@@ -68,3 +68,7 @@ ci-4,2026-12-20,791aa20,both,ci,,,,,,,,make ci from an empty build folder in a f
 tile-signoff-4,2026-12-20,b35cdb0,tile,sign-off,35.0,,8.4,,0,,20080,SIGNOFF OPEN on tile-route-2 with the RTL of 5ef34bf: 27 checks pass; mutants 83% (25 of 30) open in signoff/pending; gatesim 24 of 24; lines 98.5% and branches 98.8%
 top-route-5,2026-12-20,035a51e,top,detailed route,26.0,0.0,8.1,0,0,91352,161923,denser mesh and bump grid of each rail; north clamps and their input nets kept from repair (408 of 408 outputs reach an AND2 clamp directly, 263 on top-route-4); 3621 hold buffers; scan flush of the 16 chains and the UPF check pass; DEF and GDS in build/gisors_cabac/final
 top-signoff-4,2026-12-20,0480548,top,sign-off,60.3,,8.1,,0,,71516,SIGNOFF OPEN on top-route-5 in 64 min: 27 checks pass; size 45789 of 42000 and levels (tile OPEN) open in signoff/pending; drop VDD 0.93% VDD_SW 1.29% VSS 1.44%; gatesim 24 of 24; no V6 marker; figures written to runs/signoff.csv
+top-flat-1,2026-12-20,8b287c2,both,flat timing,24.5,0.0,8.0,,,,,top-route-5 with tile-route-2 on the netlists and parasitics of top-signoff-4 and tile-signoff-4: func func_north_off and scan_shift at SS TT and FF all pass; flops of both levels at 392.4 to 453.4 ps at SS (spread 61.0) and 241.0 to 278.3 at FF
+top-targets-5,2026-12-20,0f83a42,both,targets,,,,,,,,make check-targets-final on top-route-5 and tile-route-2: every target met; SLVT tile 0.9% top 4.8%; flat insertion 439.2 ps and skew 56.6 ps at SS; divider 422.1 ps; tile tree 199.5 ps and tile skew 33.9 ps; VDD drop with the north row off 0.54% in the own model
+top-scan-5,2026-12-20,0480548,both,scan flush,,,,,,,,make -C tests/scan top on top-route-5: 16 chains of 2753 or 2754 flops traced through both netlists and flushed with 0 mismatches; the planted broken chain fails
+top-upf-5,2026-12-20,0f83a42,top,power intent,,,,,,,,make upf-check on top-route-5: UPF read by the router without warning; PD_NORTH holds the four north tiles on VDD_SW and PD_AON 161919 instances on VDD; the planted copy with u_tile_n3 in PD_AON fails
