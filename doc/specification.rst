@@ -678,7 +678,8 @@ Floorplan
 ---------
 
 Tile. The core is sized at 54% utilization of the synthesized area, SRAMs
-included, and is square (88.7 um at the first placement). All pins sit on the
+included, and is square. It was 88.7 um at the first placement and measures
+94.106 um at RTL freeze. All pins sit on the
 bottom edge on M5. That edge faces the spine, and the south row is placed
 mirrored (MX). The input FIFO stands at the west end of that edge with the
 context SRAMs above it, and the two substream SRAMs stand at the east end.
@@ -686,14 +687,21 @@ Every SRAM turns its pin side towards the logic, and a full column continues one
 10 um channel further in. Rows keep 2 um away from each SRAM. Signals route on
 M2 to M6.
 
-Top. The die is a rectangle of 398.0 um by 244.9 um. Two rows of four tiles sit
+.. figure:: images/tile_placed.png
+   :width: 300
+
+   The tile after its clock tree (run tile-cts-5), with the input FIFO and
+   the two context SRAMs on the west side and the two substream SRAMs on the
+   east side. Every pin is on the bottom edge, which faces the spine.
+
+Top. The die is a rectangle of 419.624 um by 255.712 um. Two rows of four tiles sit
 on either side of a horizontal spine, which holds all of the top's logic. The
 north row (``u_tile_n0`` to ``u_tile_n3``, logical tiles 4 to 7, west to east) is
 placed R0 above the spine, and the south row (``u_tile_s0`` to ``u_tile_s3``,
 tiles 0 to 3) is mirrored below it, so every tile has its pins on the edge that
 faces the spine. The die follows from the tile outline: four tiles and five
-channels of 8.64 um across (4 x 88.7 + 5 x 8.64 = 398.0), and two tiles, the
-spine and two edge channels up (2 x 88.7 + 50.22 + 2 x 8.64 = 244.9). No signal
+channels of 8.64 um across (4 x 94.106 + 5 x 8.64 = 419.624), and two tiles,
+the spine and two edge channels up (2 x 94.106 + 50.22 + 2 x 8.64 = 255.712). No signal
 crosses a channel, and only the M7 to M9 straps pass through them.
 
 The spine is 50.22 um high. At its busiest cut about 730 wires run east to
