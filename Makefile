@@ -172,7 +172,7 @@ abstract-tile: $(TILE_ABSTRACT)/cabac_tile.lef
 # delay, and without the input driving cell, which the top's own drivers replace.
 TILE_ABSTRACT_INPUTS = $(TILE_WORK)/stamps/abstract.sha256
 $(eval $(call stage-inputs,$(TILE_ABSTRACT_INPUTS),$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
-  flow/common/abstract.tcl constraints/cabac_tile.func.sdc $(SRAM_LIBS),$(TILE_WORK)/final_timing.log $(SRAM_LIBS)))
+  flow/common/abstract.tcl flow/common/read_corner.tcl constraints/cabac_tile.func.sdc $(SRAM_LIBS),$(TILE_WORK)/final_timing.log $(SRAM_LIBS)))
 
 $(TILE_ABSTRACT)/cabac_tile.lef: $(TILE_ABSTRACT_INPUTS)
 	mkdir -p $(TILE_ABSTRACT)

@@ -11,16 +11,7 @@ foreach name {SDC TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
 }
 
 # Cell and SRAM views of the corner
-set tag [string toupper $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set view_dates {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} $view_dates {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
-  }
-}
-read_liberty $::env(SRAM_VIEWS)/fakeram_256x64_${corner}.lib
-read_liberty $::env(SRAM_VIEWS)/fakeregfile_128x64_${corner}.lib
+source [file join [file dirname [info script]] ../common/read_corner.tcl]
 
 # Both levels, each with its own extraction
 read_verilog $::env(TILE_NETLIST)
