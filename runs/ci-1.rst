@@ -70,7 +70,7 @@ removes one output delay, and the check reports all of them:
   MISS macros u_ctx_state.g_bank\[0\].u_mem.u_regfile and u_ctx_state.g_bank\[1\].u_mem.u_regfile overlap
   MISS supply pin _14338_/VDD is unconnected
 
-The clone has no ``../shared/lock``, so sign-off marks its lock check N/A
-there. The timing was taken with other work on the machine (load average
+In a clone the sign-off command finds no locked copy of the limits to compare
+with, so it marks its lock check N/A there. The timing was taken with other work on the machine (load average
 up to 11 during ci-3). Flows run with 4 threads. Sign-off runs are capped at
 6 cores from ci-3 on, which costs about two minutes against ci-2.
