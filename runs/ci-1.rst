@@ -74,3 +74,19 @@ In a clone the sign-off command finds no locked copy of the limits to compare
 with, so it marks its lock check N/A there. The timing was taken with other work on the machine (load average
 up to 11 during ci-3). Flows run with 4 threads. Sign-off runs are capped at
 6 cores from ci-3 on, which costs about two minutes against ci-2.
+
+Steps side by side
+------------------
+
+From commit a4e8425 the steps run in one make with ``-k -j 5`` and
+``--output-sync``, each tool capped at three cores, and coverage at both
+levels joins them. The first such run failed, because the flow's own makefile
+cannot run parallel jobs; the flows now run one job at a time. On commit
+b7f4e74, from a fresh clone with an empty HOME, all ten steps passed in 747
+seconds::
+
+  ci: ci-mutants passed at 12:26
+  ci: ci-early passed at 11:37
+  ci: ci-targets passed at 4:02
+  ci: ci-coverage passed at 0:50
+  ci: 10 passed, 0 failed

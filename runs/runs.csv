@@ -73,3 +73,4 @@ top-targets-5,2026-12-20,0f83a42,both,targets,,,,,,,,make check-targets-final on
 top-scan-5,2026-12-20,0480548,both,scan flush,,,,,,,,make -C tests/scan top on top-route-5: 16 chains of 2753 or 2754 flops traced through both netlists and flushed with 0 mismatches; the planted broken chain fails
 top-upf-5,2026-12-20,0f83a42,top,power intent,,,,,,,,make upf-check on top-route-5: UPF read by the router without warning; PD_NORTH holds the four north tiles on VDD_SW and PD_AON 161919 instances on VDD; the planted copy with u_tile_n3 in PD_AON fails
 make-signoff-1,2026-12-21,df98fb0,both,make signoff,60.3,,8.1,,0,,,make signoff in a fresh clone: both levels rebuilt to GDS and signed off (tile OPEN on mutants; top OPEN on size and levels) and every own check passed in 81 min; figures equal to tile-signoff-4 and top-signoff-4
+ci-5,2026-12-21,b7f4e74,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME: all ten steps passed in 747 s with coverage at both levels and the steps side by side
