@@ -38,7 +38,8 @@ Hand-off views
      - ``flow/gisors_cabac/bumps.tcl``
      - one row a bump: rail, layer, x and y
 
-Every view is rebuilt from the checkout by ``make``. Figures that rest on the
+Every view is rebuilt from the checkout by ``make``, which collects them in
+``build/handoff`` with a list of their SHA-256 sums. Figures that rest on the
 SRAMs' power (2 mW for each 128x64, 3 mW for each 256x64) are estimates, and
 the SRAM timing views are typical only.
 
