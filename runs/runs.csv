@@ -74,3 +74,5 @@ top-scan-5,2026-12-20,0480548,both,scan flush,,,,,,,,make -C tests/scan top on t
 top-upf-5,2026-12-20,0f83a42,top,power intent,,,,,,,,make upf-check on top-route-5: UPF read by the router without warning; PD_NORTH holds the four north tiles on VDD_SW and PD_AON 161919 instances on VDD; the planted copy with u_tile_n3 in PD_AON fails
 make-signoff-1,2026-12-21,df98fb0,both,make signoff,60.3,,8.1,,0,,,make signoff in a fresh clone: both levels rebuilt to GDS and signed off (tile OPEN on mutants; top OPEN on size and levels) and every own check passed in 81 min; figures equal to tile-signoff-4 and top-signoff-4
 ci-5,2026-12-21,b7f4e74,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME: all ten steps passed in 747 s with coverage at both levels and the steps side by side
+tile-drc-2,2026-12-21,26330b8,tile,drc,,,,,0,,,signoff --only drc --seed 2 on tile-route-2: another draw of 36 of the die's 100 windows passes; 18438 markers in rules that stock blocks break too
+top-drc-2,2026-12-21,26330b8,top,drc,,,,,0,,,signoff --only drc --seed 2 on top-route-5: another draw of 219 of the die's 1092 windows passes in 32 min; 250290 markers in 15 rules that stock blocks break too

@@ -200,3 +200,10 @@ the tile's views as given; flat timing over both levels, on this run's
 netlists and parasitics, passes in every mode and corner (``tests/flat``).
 The DRC deck ran on 219 of the die's 1,092 windows, as its sampling draws
 them, so the rest of the die was not checked by it.
+
+A second draw of the deck's windows (``signoff run --only drc --seed 2``,
+``build/signoff/top_drc_seed2``, 32 minutes at ``-j 9``) passed on the same
+layout, with no marker in a judged rule on another 219 windows (run
+top-drc-2). The tile's layout passed a second draw of 36 windows as well
+(tile-drc-2).
+
