@@ -228,7 +228,7 @@ TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) W
 TOP_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) BLOCK_MASTER=cabac_tile EXTRA_LIBS_SLOW=$(TILE_ABSTRACT)/cabac_tile_ss.lib \
   EXTRA_LIBS_FAST=$(TILE_ABSTRACT)/cabac_tile_ff.lib $(ROUTER)
 
-.PHONY: synth-top synth-top-units top-standin floorplan-top place-top cts-top route-global-top route-top finish-top \
+.PHONY: synth-top synth-top-units top-standin floorplan-top bumps-top place-top cts-top route-global-top route-top finish-top \
   flat-clock-top sram-views check-targets
 
 synth-top: $(TOP_NETLIST)
@@ -273,7 +273,21 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) floorplan
-	ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS=$(TOP_WORK)/bumps.toml $(ROUTER) flow/gisors_cabac/bumps.tcl
+
+# Bump array over the floorplan's straps: sign-off's feed points, which must equal the committed copy
+# that sign-off reads, and the table for the package
+bumps-top: $(TOP_WORK)/bump_map.csv
+
+BUMP_INPUTS = $(TOP_WORK)/stamps/bumps.sha256
+$(eval $(call stage-inputs,$(BUMP_INPUTS),$(TOP_RESULTS)/2_floorplan.odb flow/gisors_cabac/bumps.tcl,\
+  $(TOP_RESULTS)/2_floorplan.odb))
+
+$(TOP_WORK)/bump_map.csv: $(BUMP_INPUTS)
+	ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS=$(TOP_WORK)/bumps.toml BUMP_MAP=$@.tmp $(ROUTER) flow/gisors_cabac/bumps.tcl
+	cmp $(TOP_WORK)/bumps.toml signoff/gisors_cabac.bumps.toml || \
+	  { echo "signoff/gisors_cabac.bumps.toml differs from $(TOP_WORK)/bumps.toml: commit the new feed points"; exit 1; }
+	mv $@.tmp $@
+	@$(call consumed,$(BUMP_INPUTS))
 
 # Placement, reported with an ideal clock at SS and FF after global placement and after legalization
 place-top: $(TOP_WORK)/place_timing.log
@@ -394,11 +408,11 @@ endef
 build/steps/signoff/%.pass: %
 	@date +%s > $@
 
-SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top fourstate scan-flush flat-clock-top \
+SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate scan-flush flat-clock-top \
   check-targets-final flat-timing-top upf-check plants
 
-.PHONY: signoff layout-tile layout-top signoff-tile signoff-top fourstate scan-flush flat-timing-top ir-north-off \
-  upf-check flat-timing-plant ir-north-off-plant check-targets-final check-targets-final-plant upf-plant plants
+.PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate scan-flush \
+  flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
 
 # One step at a time, because a whole sign-off run takes most of the machine
 signoff:
@@ -412,8 +426,12 @@ layout-top: finish-top
 signoff-tile: finish-tile abstract-tile
 	$(SIGNOFF) signoff/cabac_tile.toml --out build/signoff/cabac_tile
 
-signoff-top: finish-top
+signoff-top: finish-top $(TOP_WORK)/bump_map.csv
 	$(SIGNOFF) signoff/gisors_cabac.toml --out build/signoff/gisors_cabac
+
+# Power and drop with the north row off, from a workload that never powers the row up
+signoff-top-north-off: finish-top $(TOP_WORK)/bump_map.csv
+	$(SIGNOFF) signoff/gisors_cabac_north_off.toml --only power,ir --out build/signoff/gisors_cabac_north_off
 
 fourstate:
 	$(MAKE) -C tests/fourstate all
@@ -446,34 +464,10 @@ flat-timing-plant: $(SRAM_LIBS)
 FINAL_TILE_RESULTS ?= $(TILE_RESULTS)
 FINAL_TOP_RESULTS ?= $(TOP_RESULTS)
 FINAL_FLAT ?= $(TOP_WORK)/flat
-FINAL_BUMPS ?= $(TOP_WORK)/bumps.toml
+FINAL_BUMPS ?= $(TOP_WORK)/bump_map.csv
 FINAL_OUT ?= $(TOP_WORK)/targets_final
-IR_OUT ?= $(TOP_WORK)/ir
-# The tile at its sign-off power, and the top's own cells at sign-off's figure for them (154.0 mW in all,
-# less eight tiles). An empty TOP_POWER_MW takes the router's analysis at default activity.
-TILE_POWER_MW ?= 17.1
-TOP_POWER_MW ?= 17.1
-IR_RUN = ODB=$(FINAL_TOP_RESULTS)/6_final.odb SPEF=$(FINAL_TOP_RESULTS)/6_final.spef SDC=$(TOP_SDC) \
-  TILE_LIB=$(TILE_ABSTRACT)/cabac_tile_tt.lib BUMPS=$(FINAL_BUMPS) TILE_POWER_MW=$(TILE_POWER_MW) \
-  TOP_POWER_MW=$(TOP_POWER_MW) OUT=$(IR_OUT) FLOW_HOME=$(FLOW_HOME)
 
-# Static drop on VDD with the north row off, and on both rails with every tile on beside sign-off's figures
-ir-north-off: $(TOP_WORK)/final_timing.log
-	mkdir -p $(IR_OUT)
-	for run in VDD:off VDD:on VDD_SW:on; do \
-	  rail=$${run%:*}; north=$${run#*:}; \
-	  $(IR_RUN) RAIL=$$rail NORTH=$$north $(ROUTER) -log $(IR_OUT)/$${rail}_north_$$north.log \
-	    flow/gisors_cabac/ir_north_off.tcl > /dev/null || exit 1; \
-	done
-	grep -h '^drop' $(IR_OUT)/VDD_north_off.log $(IR_OUT)/VDD_north_on.log $(IR_OUT)/VDD_SW_north_on.log
-
-ir-north-off-plant: check-targets-final
-	python3 tests/targets/plant_ir.py --router "$(ROUTER)" --results $(FINAL_TOP_RESULTS) --sdc $(TOP_SDC) \
-	  --tile-lib $(TILE_ABSTRACT)/cabac_tile_tt.lib --bumps $(FINAL_BUMPS) --report $(FINAL_OUT)/top_routed.json \
-	  --clock $(FINAL_FLAT)/flat_ss.log --clock $(FINAL_FLAT)/flat_ff.log --tile-power-mw $(TILE_POWER_MW) \
-	  --top-power-mw "$(TOP_POWER_MW)" --out $(IR_OUT)/plant
-
-check-targets-final: ir-north-off
+check-targets-final: $(TOP_WORK)/final_timing.log $(TOP_WORK)/bump_map.csv
 	for log in $(FINAL_FLAT)/flat_ss.log $(FINAL_FLAT)/flat_ff.log; do \
 	  test $$log -nt $(FINAL_TOP_RESULTS)/6_final.odb || { echo "$$log is missing or older than the layout"; exit 1; }; \
 	done
@@ -487,7 +481,7 @@ check-targets-final: ir-north-off
 	  --config flow/cabac_tile/config.mk; tile=$$?; \
 	python3 scripts/check_targets.py --level top --stage routed --report $(FINAL_OUT)/top_routed.json \
 	  --config flow/gisors_cabac/config.mk --clock $(FINAL_FLAT)/flat_ss.log --clock $(FINAL_FLAT)/flat_ff.log \
-	  --ir $(IR_OUT)/VDD_north_off.log; top=$$?; \
+	  --bumps $(FINAL_BUMPS); top=$$?; \
 	test $$placed -eq 0 && test $$tile -eq 0 && test $$top -eq 0
 
 check-targets-final-plant:
@@ -515,7 +509,7 @@ upf-plant:
 	grep -q "ERROR u_tile_n3/VDD of PD_AON is on VDD_SW, not VDD" $(UPF_WORK)/plant/upf_check.log
 
 # Each layout check of our own, shown failing on its bad input (the scan flush runs its own in scan-flush)
-plants: flat-timing-plant ir-north-off-plant check-targets-final-plant upf-plant
+plants: flat-timing-plant check-targets-final-plant upf-plant
 
 # ---------------------------------------------------------------------------
 # Stage checks and continuous integration

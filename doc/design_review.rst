@@ -139,6 +139,53 @@ state on the current design is kept in the README's table of open items.
        reset is held until two ``cfg_clk`` edges have seen it.
      - bench runs ``core_reset`` and ``cfg_reset``
 
+Findings on the landed design
+-----------------------------
+
+A reading of the first routed design, against the requirements and the
+specification, found three more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Each rail's bumps stood on a 50 um grid of its own, with the ground grid
+       offset by half a pitch, so the bump array had a pitch of 35 um (31.25 um
+       at the closest pair), 85 bumps where the die has room for about 45 sites,
+       and 13 pads partly off the die. The 50 um pitch is the least distance
+       between any two bumps.
+     - high
+     - One array at 50 um pitch, 9 by 5 sites centred on the die, each site one
+       bump of one net, power and ground as a checkerboard; sites over the
+       north row carry ``VDD_SW`` or VSS, the others VDD or VSS. The grid kept
+       its straps, since every rail stays within the top's 2.1% share.
+     - routed targets check (bump pitch, pads on the die, ``VDD_SW`` only over
+       the north row, no VDD over it), seen failing on the earlier map;
+       sign-off drop on every rail
+   * - F2
+     - The only drop figure with the north row off came from our own model,
+       which read about half of sign-off's figure on VDD.
+     - medium
+     - Sign-off's own power and drop checks run on a workload that never
+       powers the north row up, in a second configuration of the top with the
+       same limits. Our own drop model is retired.
+     - ``make signoff-top-north-off``; its drop reports in the hand-off
+   * - F3
+     - The tile's mutant score was 25 of 30 against 26. The survivors had been
+       argued unobservable, and the sign-off command's proof and its
+       set-aside analysis for RAM pins had not finished on them.
+     - medium
+     - Each survivor read for a port sequence that shows it, better tests for
+       those that one can show, and more time for the command's own proofs.
+       Design and draw unchanged.
+     - tile sign-off mutant check; run record tile-mutants-1
+
 Changes to the plan after the review
 ------------------------------------
 
@@ -149,10 +196,11 @@ plan was left out, because no function of the tile uses its number.
 
 The first layout's bump map put the bumps on a 25 um grid, with pads of the
 two rails 12.5 um apart, which neither a 16 um pad nor the requirements' 50 um
-pitch allows. Each rail's bumps now stand on a 50 um grid, and the mesh was
-made denser to hold the drop within the top's share: M8 and M9 straps every
-12.5 um for each net instead of 25 um, and M7 straps over the tiles every
-5.4 um instead of 10.8 um.
+pitch allows. The mesh was made denser to hold the drop within the top's
+share: M8 and M9 straps every 12.5 um for each net instead of 25 um, and M7
+straps over the tiles every 5.4 um instead of 10.8 um. The bumps then went to
+a 50 um grid for each rail, which case F1 found to break the pitch as well,
+and now form one 50 um array.
 
 The first routed tops also broke the isolation rule of the requirements. Timing
 repair had put always-on buffers between 145 of the 408 north tile outputs and

@@ -23,26 +23,30 @@ Levels and sizes
    * - top
      - ``gisors_cabac``
      - one
-     - about 14,000
+     - about 46,000 (first plan 14,000)
      - 44,173
    * - partition
      - ``cabac_tile``
      - ``u_tile_s0`` to ``u_tile_s3`` (tiles 0 to 3), ``u_tile_n0`` to ``u_tile_n3``
        (tiles 4 to 7)
-     - about 24,000
+     - about 16,000 (first plan 24,000)
      - 11,659
 
 The sizing parameter is ``BYPASS_LANES`` in ``cabac_pkg``, the bypass bins coded
 per cycle. The first synthesis of the tile gave 11,589, 11,659, 11,874 and
 12,050 cells at 2, 4, 6 and 8 lanes (runs tile-synth-1 and tile-lanes-*), so the
-lane count moves the tile by only 4%. We set it to 8, the value nearest the
-plan, and the tile stays at about half of its planned size. The tile's planned
-size is therefore corrected to about 12,000 cells. The top came out three times
-over its plan, mostly in registers: the spine's skid-buffered slices (3,152
-flip-flops), the register file with its 256-byte prefix store (2,820), the
-merger and writer (about 3,100) and the capture registers behind the clamps
-(1,344). These follow from the plan's own structure, and the top's planned size
-is corrected with them. Neither level was padded or cut.
+lane count moves the tile by only 4%. We set it to 8, the largest value, and
+the tile stays well under the first plan. Synthesis for sign-off keeps every
+register and inserts clock gates, which gives 15,716 cells at 8 lanes
+(tile-signoff-4), so the tile's planned size is corrected to about 16,000
+cells. The top came out three times over its first plan, mostly in
+registers: the spine's skid-buffered slices (3,152 flip-flops), the register
+file with its 256-byte prefix store (2,820), the merger and writer (about
+3,100) and the capture registers behind the clamps (1,344). These follow from
+the plan's own structure, and the top's planned size is corrected to about
+46,000 cells (45,789 in sign-off's count, top-signoff-4). With eight tiles
+that is about 232,000 cells as placed, near the requirements' 206,000.
+Neither level was padded or cut.
 
 Tile pipeline
 -------------
@@ -746,18 +750,43 @@ to the rest of the mesh. Note that the vias between M6 and M7 are spread to a
 cut pitch of 78 nm, also inside the spine's via stacks, and those between M8
 and M9 to 114 nm, because the default arrays break the via spacing rules.
 
-Each rail's bumps stand on a 50 um square grid over its own M9 straps. The
-power grid starts 25 um from the die's lower edge, so the north row has two
-rows of ``VDD_SW`` bumps over its tiles, and the VSS grid is offset by about
-half a pitch both ways, so that neighbouring pads of the two rails are about
-35 um apart. Each bump feeds its strap at three points under its 16 um pad.
-There are 27 VDD, 18 ``VDD_SW`` and 40 VSS bumps. The feed points are generated
-from the layout for the drop analysis.
+The bumps form one array at 50 um pitch over the whole die, 9 columns by 5
+rows, centred on the die, and every site holds one bump of one net. Power and
+ground alternate as a checkerboard, so each power bump has ground bumps as its
+four nearest neighbours and no two bumps are closer than 50 um. Power sites
+over the north row carry ``VDD_SW``, the others VDD, which gives 14 VDD, 9
+``VDD_SW`` and 22 VSS bumps. Within each row of tiles the power and ground
+currents are equal, so an equal share of the sites of each row follows the
+current of each rail. The columns stand midway between a power strap and the
+ground strap beside it on M9, 6.25 um apart, so each 16 um pad lands on one M9
+strap of its own net, 3.1 um from the pad's centre. For the drop analysis each
+bump feeds its strap at five points along the pad. The feed points and the
+bump table for the package are generated from the floorplan by the bump
+script, and a routed targets check holds the table to the pitch and the rows.
+
+For example, the first column stands at x = 9.125 um, between the VSS strap at
+6.0 um and the VDD strap at 12.25 um, and the first row at y = 27.856 um. The
+two upper rows (177.856 and 227.856 um) lie over the north tiles, whose edge
+is at 152.966 um, and the middle row (127.856 um) over the spine.
+
+An earlier map put each rail on a 50 um grid of its own, with the ground grid
+offset by half a pitch. That made the bump array a 35 um array (31.25 um at
+the closest pair), which breaks the package's pitch, and left 13 pads partly
+off the die. Sign-off's drop went from 0.93% (VDD), 1.29% (``VDD_SW``) and 1.44%
+(VSS) with the 85 bumps of that map to the figures in the targets table with
+the 45 of this one, with the grid itself unchanged.
 
 Drop budget. The requirements allow 3% of static drop at 1.25 times the
 sustained workload's power. Drop is linear in current, so this is 2.4% at the
-workload's own power. The tile's drop and the top's add, and we give 0.4% to
-the tile and 2.0% to the top.
+workload's own power. The tile's drop and the top's add. The first split gave
+0.4% to the tile and 2.0% to the top. The routed tile reads 0.18%, and the one
+50 um array holds about half the bumps of the first map, so the split is now
+0.3% for the tile and 2.1% for the top. Each rail is judged by sign-off's own
+drop check with all tiles on, and again on a workload that never powers the
+north row up. Sign-off takes every supply as on and counts each tile copy at
+its own run's power, so in the north-off run the VDD and VSS figures carry
+the top's cells at their north-off activity and the south tiles at the tile's
+power, and the ``VDD_SW`` figure of that run stands for no real state.
 
 Power intent. The block has two domains at the same voltage. ``PD_AON`` holds the
 top and the south tiles on VDD and VSS, and ``PD_NORTH`` holds the north tiles on
@@ -947,8 +976,9 @@ judge, and each fails on a planted bad input.
        for each copy, in every mode at SS, TT and FF
    * - targets (``make check-targets-final``)
      - utilization, channels, pin sides and orientation, layers, SLVT share,
-       insertion and skew across the hierarchy, and the drop on VDD with the
-       north row off
+       insertion and skew across the hierarchy, and the bump map: no two bumps
+       closer than 50 um, every pad on the die, ``VDD_SW`` bumps over the
+       north row only and no VDD bump over it
    * - power intent (``make upf-check``)
      - reads the UPF in the router and holds its domains and supplies against
        the routed top

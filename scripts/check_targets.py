@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
-"""Hold a placed or routed design to its floorplan, scan, Vt, routing, clock and drop targets."""
+"""Hold a placed or routed design to its floorplan, scan, Vt, routing, clock and bump targets."""
 
 import argparse
 import json
 import os
 import re
 import sys
-import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TOP_LIMITS = os.path.join(ROOT, "signoff", "gisors_cabac.limits.toml")
 
 LEVELS = {
     "top": {
@@ -48,15 +46,6 @@ FLAT_LINES = {
     "wns": re.compile(rf"^(boundary setup|boundary hold|setup|hold) wns {NUMBER}$"),
 }
 FLAT_FIGURE = re.compile(r"^(corner|top|all|cfg_clk|u_tile_\S+|boundary|setup|hold)\b")
-IR_LINES = {
-    "layout": re.compile(r"^layout (\S+)$"),
-    "sources": re.compile(r"^sources (\S+): (\d+) feed points on M9 from (\S+)$"),
-    "power": re.compile(rf"^power (\S+) north (off|on): tiles {NUMBER} mW \((\d+) on, (\d+) off\), "
-                        rf"top cells {NUMBER} mW \((.+)\)$"),
-    "drop": re.compile(rf"^drop (\S+) north (off|on): worst {NUMBER} mV at (\S+), {NUMBER} % of {NUMBER} mV; "
-                       rf"average {NUMBER} mV over (\d+) pins$"),
-}
-IR_FIGURE = re.compile(r"^(layout|sources|power|drop)\b")
 RUN_ERROR = re.compile(r"^Error|\[ERROR")
 
 
@@ -276,26 +265,67 @@ def check_clock(logs, odb, limits, check):
                      f"<= {limits['max_tile_skew_ps']:.0f} ps", flops[widest][3] <= limits["max_tile_skew_ps"])
 
 
-def check_drop(path, odb, check):
-    with open(TOP_LIMITS, "rb") as handle:
-        limit = tomllib.load(handle)["limits"]["ir_drop_pct"]
-    figures = read_figures(path, IR_LINES, IR_FIGURE)
-    for kind in IR_LINES:
-        if not figures[kind]:
-            raise InputError(f"{path}: no {kind} line")
-    layout = figures["layout"][0][0]
-    if not same_folder(layout, odb):
-        raise InputError(f"{path}: analysed {layout}, not the layout beside {odb}")
-    runs = {(drop[0], drop[1]): drop for drop in figures["drop"]}
-    if ("VDD", "off") not in runs:
-        raise InputError(f"{path}: no drop line for VDD with the north row off")
-    rail, north, worst_mv, where, percent, supply_mv, average_mv, pins = runs[("VDD", "off")]
-    check.target("VDD drop, north row off", f"{float(percent):.2f} % ({float(worst_mv):.2f} mV)",
-                 f"<= {limit} %", float(percent) <= limit)
-    power = next((line for line in figures["power"] if line[:2] == ("VDD", "off")), None)
-    if power is None:
-        raise InputError(f"{path}: no power line for VDD with the north row off")
-    check.note(f"worst at {where}; tiles {float(power[2]):.2f} mW, top cells {float(power[5]):.2f} mW ({power[6]})")
+BUMP_PITCH_UM = 50.0
+BUMP_PAD_UM = 16.0
+BUMP_NETS = ("VDD", "VDD_SW", "VSS")
+
+
+def read_bumps(path):
+    bumps = []
+    header = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if not header:
+                if line != "net,x_um,y_um":
+                    raise InputError(f"{path}:{number}: no header line 'net,x_um,y_um'")
+                header = True
+                continue
+            found = re.fullmatch(rf"(\w+),{NUMBER},{NUMBER}", line)
+            if not found or found.group(1) not in BUMP_NETS:
+                raise InputError(f"{path}:{number}: unparsed line: {line}")
+            bumps.append((found.group(1), float(found.group(2)), float(found.group(3))))
+    if not bumps:
+        raise InputError(f"{path}: no bumps")
+    return bumps
+
+
+def check_bumps(path, report, check):
+    bumps = read_bumps(path)
+    die = report["die"]
+    macros = [m for m in report["macros"] if m["master"] == "cabac_tile"]
+    north_bottom = spine_band(macros)[1]
+    half = BUMP_PAD_UM / 2
+
+    # One array: no two bumps closer than the pitch
+    closest = None
+    for index, (net, x, y) in enumerate(bumps):
+        for other, x_other, y_other in bumps[index + 1:]:
+            distance = ((x - x_other) ** 2 + (y - y_other) ** 2) ** 0.5
+            if closest is None or distance < closest[0]:
+                closest = (distance, f"{net} at ({x}, {y}) and {other} at ({x_other}, {y_other})")
+    if closest is None:
+        check.target("closest bumps", "one bump", f">= {BUMP_PITCH_UM} um", False)
+    else:
+        check.target("closest bumps", f"{closest[0]:.3f} um", f">= {BUMP_PITCH_UM} um",
+                     closest[0] >= BUMP_PITCH_UM - EDGE_TOLERANCE)
+        if closest[0] < BUMP_PITCH_UM - EDGE_TOLERANCE:
+            check.note(closest[1])
+
+    # Pads on the die, switched-rail pads over the north row only, VDD pads off it
+    outside = [b for b in bumps if b[1] - half < die[0] or b[1] + half > die[2] or b[2] - half < die[1] or b[2] + half > die[3]]
+    check.target("bump pads off the die", len(outside), 0, not outside)
+    switched_out = [b for b in bumps if b[0] == "VDD_SW" and b[2] - half < north_bottom]
+    check.target("VDD_SW bumps off the north row", len(switched_out), 0, not switched_out)
+    always_in = [b for b in bumps if b[0] == "VDD" and b[2] + half > north_bottom]
+    check.target("VDD bumps over the north row", len(always_in), 0, not always_in)
+    for net, x, y in (outside + switched_out + always_in)[:3]:
+        check.note(f"{net} at ({x}, {y}); north row from y = {north_bottom}")
+    counts = {net: sum(1 for b in bumps if b[0] == net) for net in BUMP_NETS}
+    check.target("bumps of every rail", " ".join(f"{net} {count}" for net, count in counts.items()), "> 0 each",
+                 all(counts.values()))
 
 
 def main():
@@ -305,7 +335,7 @@ def main():
     parser.add_argument("--report", required=True, help="JSON report of the design")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--clock", action="append", default=[], help="flat clock log, SS and FF (routed top)")
-    parser.add_argument("--ir", help="drop log with the north row off (routed top)")
+    parser.add_argument("--bumps", help="bump map table (routed top)")
     args = parser.parse_args()
 
     limits = LEVELS[args.level]
@@ -352,7 +382,7 @@ def main():
                  lambda: check_routing(report, args.report, limits, check)]
         if args.level == "top":
             steps.append(lambda: check_clock(args.clock, odb, limits, check))
-            steps.append(lambda: check_drop(args.ir, odb, check) if args.ir else check.error("no --ir log"))
+            steps.append(lambda: check_bumps(args.bumps, report, check) if args.bumps else check.error("no --bumps table"))
         for step in steps:
             try:
                 step()

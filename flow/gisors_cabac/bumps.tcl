@@ -1,10 +1,11 @@
-# Bump feed points of the top's power mesh, written as power.sources for sign-off
-# Reads the database in ODB and writes the TOML file in BUMPS.
+# Bump array of the top, written as power.sources for sign-off and as a table for the package
+# Reads the database in ODB and writes the TOML file in BUMPS and the table in BUMP_MAP.
 #
-# Each rail's bumps stand on a 50 um square grid over its own M9 straps. The
-# ground grid is offset by about half a pitch both ways, so neighbouring pads of
-# the two rails are about 35 um apart. Power bumps over the north row carry
-# VDD_SW. A bump feeds its strap at three points under its 16 um pad.
+# One array at 50 um pitch, centred on the die, each site one bump of one net. Power and ground alternate
+# as a checkerboard, so every power bump has ground bumps as its four nearest neighbours. Power sites over
+# the north row carry VDD_SW, the others VDD. The site columns sit midway between a power strap and the
+# ground strap beside it on M9, so a 16 um pad lands on one strap of its own net, 3 um off its centre, and
+# feeds it at five points along the pad.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -13,6 +14,10 @@ set m9 [[[ord::get_db] getTech] findLayer M9]
 set die [$block getDieArea]
 set north [$block findRegion NORTH]
 set north_bottom [[lindex [$north getBoundaries] 0] yMin]
+
+set pitch [expr {round(50.0 * $dbu)}]
+set pad_half [expr {round(8.0 * $dbu)}]
+set feed_offsets [lmap offset {-6.0 -3.0 0.0 3.0 6.0} {expr {round($offset * $dbu)}}]
 
 # M9 straps by net: x centre, bottom, top
 foreach name {VDD VDD_SW VSS} {
@@ -25,65 +30,73 @@ foreach name {VDD VDD_SW VSS} {
   }
 }
 
-proc on_strap {net x y} {
+proc strap_under {net x y} {
+  set best {}
   foreach strap $::straps($net) {
     lassign $strap centre bottom top
-    if {$centre == $x && $y >= $bottom && $y <= $top} { return 1 }
+    if {abs($centre - $x) > $::pad_half || $y < $bottom || $y > $top} { continue }
+    if {$best eq {} || abs($centre - $x) < abs($best - $x)} { set best $centre }
   }
-  return 0
+  return $best
 }
 
-# Columns: power straps 50 um apart, and the VSS strap nearest the middle between two of them
-set power_columns [lsort -integer -unique [lmap strap [concat $straps(VDD) $straps(VDD_SW)] {lindex $strap 0}]]
-set ground_columns [lsort -integer -unique [lmap strap $straps(VSS) {lindex $strap 0}]]
-set pitch [expr {round(50.0 * $dbu)}]
-set reach [expr {round(6.0 * $dbu)}]
-set first_row [expr {round(25.0 * $dbu)}]
-
-set sites {}
-set columns {}
-foreach x $power_columns {
-  if {[llength $columns] == 0 || $x - [lindex $columns end] >= round(49.0 * $dbu)} {
-    lappend columns $x
+# Array origin: centred on the die, then moved to the nearest point midway between a VDD strap and a VSS
+# strap beside it, which repeats every 6.25 um, so every column lands the same way
+set columns [expr {([$die dx] - 2 * $pad_half) / $pitch + 1}]
+set rows [expr {([$die dy] - 2 * $pad_half) / $pitch + 1}]
+set x_centred [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2}]
+set y_first [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
+set strap_gap [expr {round(6.25 * $dbu)}]
+set x_first {}
+foreach power [lsort -integer -unique [lmap strap $straps(VDD) {lindex $strap 0}]] {
+  foreach ground [lsort -integer -unique [lmap strap $straps(VSS) {lindex $strap 0}]] {
+    if {abs($ground - $power) != $strap_gap} { continue }
+    set middle [expr {($power + $ground) / 2}]
+    set last [expr {$middle + ($columns - 1) * $pitch}]
+    if {$middle - $pad_half < [$die xMin] || $last + $pad_half > [$die xMax]} { continue }
+    if {$x_first eq {} || abs($middle - $x_centred) < abs($x_first - $x_centred)} { set x_first $middle }
   }
 }
-foreach x $columns {
-  for {set y $first_row} {$y < [$die yMax]} {incr y $pitch} {
-    lappend sites [list power $x $y]
-  }
-  set middle [expr {$x + $pitch / 2}]
-  set ground [lindex [lsort -integer -index 1 [lmap column $ground_columns {list $column [expr {abs($column - $middle)}]}]] 0 0]
-  if {$middle < [$die xMax]} {
-    for {set y [expr {$first_row + $pitch / 2}]} {$y < [$die yMax]} {incr y $pitch} {
-      lappend sites [list VSS $ground $y]
-    }
-  }
+if {$x_first eq {}} {
+  puts "Error: no VDD and VSS straps 6.25 um apart on M9 from which the array fits the die"
+  exit 1
 }
 
+# Sites, nets and feed points
 set bumps {}
-set missed 0
-foreach site $sites {
-  lassign $site net x y
-  if {$net eq "power"} {
-    set net [expr {$y >= $north_bottom ? "VDD_SW" : "VDD"}]
-  }
-  set points {}
-  foreach offset [list -$reach 0 $reach] {
-    if {[on_strap $net $x [expr {$y + $offset}]]} {
-      lappend points [list $x [expr {$y + $offset}]]
+set missed {}
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$y_first + $row * $pitch}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$x_first + $column * $pitch}]
+    if {($row + $column) % 2 == 0} {
+      set net [expr {$y - $pad_half >= $north_bottom ? "VDD_SW" : "VDD"}]
+    } else {
+      set net VSS
     }
+    set points {}
+    foreach offset $feed_offsets {
+      set strap [strap_under $net $x [expr {$y + $offset}]]
+      if {$strap ne {}} { lappend points [list $strap [expr {$y + $offset}]] }
+    }
+    if {[llength $points] != [llength $feed_offsets]} {
+      lappend missed [format "%s at %.3f %.3f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      continue
+    }
+    lappend bumps [list $net $x $y $points]
   }
-  if {[llength $points] == 0} {
-    incr missed
-    continue
-  }
-  lappend bumps [list $net $x $y $points]
+}
+if {[llength $missed]} {
+  puts "Error: [llength $missed] sites without a strap of their net under the whole pad: [join $missed {, }]"
+  exit 1
 }
 
-# TOML for sign-off, and a summary
+proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
+
+# Feed points for sign-off
 set out [open $::env(BUMPS) w]
 puts $out "# Generated by flow/gisors_cabac/bumps.tcl from [file tail $::env(ODB)]"
-puts $out "# Bump feed points on M9 (layer, x, y in um), three under each bump's pad"
+puts $out "# Bump feed points on M9 (layer, x, y in um), five along each bump's strap under its 16 um pad"
 puts $out {[power.sources]}
 foreach name {VDD VDD_SW VSS} {
   set entries {}
@@ -93,12 +106,23 @@ foreach name {VDD VDD_SW VSS} {
     if {$net ne $name} { continue }
     incr count
     foreach point $points {
-      lappend entries [format {["M9", %.3f, %.3f]} \
-        [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+      lappend entries [format {["M9", %s, %s]} [um [lindex $point 0]] [um [lindex $point 1]]]
     }
   }
   puts $out "$name = \[\n  [join $entries ",\n  "],\n\]"
   puts "$name: $count bumps, [llength $entries] feed points"
 }
 close $out
-puts "Sites without a strap of their rail: $missed"
+
+# Bump table for the package
+set out [open $::env(BUMP_MAP) w]
+puts $out "# Generated by flow/gisors_cabac/bumps.tcl from [file tail $::env(ODB)]"
+puts $out "# Gisors-CABAC bump map: bump centres in um from the die's lower left corner (0, 0)"
+puts $out "# die [um [$die dx]] x [um [$die dy]] um, array pitch [um $pitch] um, $columns columns x $rows rows, pad 16 um"
+puts $out "net,x_um,y_um"
+foreach bump [lsort -index 2 -integer [lsort -index 1 -integer $bumps]] {
+  lassign $bump net x y
+  puts $out "$net,[um $x],[um $y]"
+}
+close $out
+puts "Array: $columns columns x $rows rows at [um $pitch] um, first site at [um $x_first] [um $y_first]"

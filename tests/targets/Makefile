@@ -15,6 +15,6 @@ placed:
 	! python3 $(ROOT)/scripts/check_targets.py --level top --report $(OUT)/top_bad.json \
 	  --config $(OUT)/config_bad.mk
 
-# Vt share, routing layers, flat clock arrival and the north-off drop, each with its faults
+# Vt share, routing layers, flat clock arrival and the bump map, each with its faults
 routed:
 	python3 plant_routed.py --out $(OUT)/routed

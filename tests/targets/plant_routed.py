@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 CHECKER = os.path.join(ROOT, "scripts", "check_targets.py")
 CONFIGS = {"top": os.path.join(ROOT, "flow", "gisors_cabac", "config.mk"),
            "tile": os.path.join(ROOT, "flow", "cabac_tile", "config.mk")}
-INPUTS = ["top_routed.json", "tile_routed.json", "flat_ss.log", "flat_ff.log", "ir_north_off.log"]
+INPUTS = ["top_routed.json", "tile_routed.json", "flat_ss.log", "flat_ff.log", "bump_map.csv"]
 
 
 def edit_json(name, change):
@@ -38,6 +38,12 @@ def edit_line(name, pattern, replacement):
             sys.exit(f"plant: {pattern!r} matches nothing in {name}")
         with open(path, "w") as handle:
             handle.write(changed)
+    return plant
+
+
+def copy_over(source, name):
+    def plant(folder):
+        shutil.copy(os.path.join(HERE, source), os.path.join(folder, name))
     return plant
 
 
@@ -86,8 +92,13 @@ FAULTS = [
      r"^MISS +tile tree, SS"),
     ("skew inside a tile", "top", edit_line("flat_ff.log", r"(^u_tile_s1 +flops .* spread )17\.3", r"\g<1>84.0"),
      r"^MISS +skew inside a tile, FF"),
-    ("north-off drop", "top", edit_line("ir_north_off.log", r"worst 5\.29 mV(.*), 0\.76 %", r"worst 16.17 mV\1, 2.31 %"),
-     r"^MISS +VDD drop, north row off"),
+    ("bumps on two grids", "top", copy_over("bump_map_two_grids.csv", "bump_map.csv"), r"^MISS +closest bumps"),
+    ("VDD_SW bump in the south", "top", edit_line("bump_map.csv", r"^VDD,9\.125,27\.856$", "VDD_SW,9.125,27.856"),
+     r"^MISS +VDD_SW bumps off the north row"),
+    ("VDD bump over the north row", "top", edit_line("bump_map.csv", r"^VDD_SW,9\.125,227\.856$", "VDD,9.125,227.856"),
+     r"^MISS +VDD bumps over the north row"),
+    ("bump pad off the die", "top", edit_line("bump_map.csv", r"^VDD,9\.125,27\.856$", "VDD,5.0,27.856"),
+     r"^MISS +bump pads off the die"),
     ("no divider line", "top", edit_line("flat_ss.log", r"^cfg_clk .*\n", ""), r"^ERROR .*no flops line for cfg_clk"),
     ("no tile pin line", "top", edit_line("flat_ff.log", r"^u_tile_s3 +clk pin .*\n", ""),
      r"^ERROR .*no clk pin line for u_tile_s3"),
@@ -98,11 +109,9 @@ FAULTS = [
      r"^ERROR .*the run failed"),
     ("flat run on another layout", "top", edit_line("flat_ff.log", r"results/asap7", r"run4/results/asap7"),
      r"^ERROR .*timed on .*run4"),
-    ("no drop line", "top", edit_line("ir_north_off.log", r"^drop .*\n", ""), r"^ERROR .*no drop line"),
-    ("unparsed drop", "top", edit_line("ir_north_off.log", r"worst 5\.29 mV", r"worst 5.29 V"),
-     r"^ERROR .*unparsed line: drop"),
-    ("drop on another layout", "top", edit_line("ir_north_off.log", r"results/asap7", r"run4/results/asap7"),
-     r"^ERROR .*analysed .*run4"),
+    ("no bump rows", "top", edit_line("bump_map.csv", r"^V.*\n(?:.*\n?)*", ""), r"^ERROR .*no bumps"),
+    ("unparsed bump", "top", edit_line("bump_map.csv", r"^VDD,9\.125,27\.856$", "VDD,9.125 um,27.856"),
+     r"^ERROR .*unparsed line: VDD"),
     ("no routing section", "top", edit_json("top_routed.json", without("routing")),
      r"^ERROR .*no 'routing' section"),
     ("no cell section", "tile", edit_json("tile_routed.json", without("cells")), r"^ERROR .*no 'cells' section"),
@@ -115,7 +124,7 @@ def run(folder, level, corners=("ss", "ff")):
                "--report", f"{level}_routed.json", "--config", CONFIGS[level]]
     if level == "top":
         command += [arg for corner in corners for arg in ("--clock", f"flat_{corner}.log")]
-        command += ["--ir", "ir_north_off.log"]
+        command += ["--bumps", "bump_map.csv"]
     return subprocess.run(command, cwd=folder, capture_output=True, text=True)
 
 
