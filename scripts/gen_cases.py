@@ -100,9 +100,10 @@ def mixed_stream(rng, count):
     return words
 
 
-def workload():
+def workload(name="workload", mask=0xFF):
+    """With a smaller mask the active tiles keep the words of the full case."""
     rng = random.Random(101)
-    case = Case("workload", 27, 2, 0xFF, random_prefix(rng, 100), 100)
+    case = Case(name, 27, 2, mask, random_prefix(rng, 100), 100)
     for tile in range(TILES):
         words = context_phase(rng, tile, 1500)
         case.phase[tile] = len(words)
@@ -114,6 +115,48 @@ def workload():
         # 96 blocks make every substream longer than the tile's 4 KB buffer.
         block = bypass_phase(rng, 32, deltas=False)
         words += block * 96
+        if case.active(tile):
+            case.words[tile] = words + [term_word(1)]
+    return case
+
+
+def context_of(index):
+    kind = max(k for k in range(KINDS) if TABLE.kind_base[k] <= index)
+    return kind, index - TABLE.kind_base[kind]
+
+
+def ctx_runs():
+    """Bins on one context back to back from the first word after the broadcast.
+
+    Every stream opens with a run on one context, so the first groups read a
+    state that the group ahead is still writing. Then one context returns after
+    one to five groups (bypass runs of 8 to 32 bins fill the groups between),
+    the two contexts of one regfile word alternate, and so do the contexts in
+    the same row of both regfiles.
+    """
+    rng = random.Random(1010)
+    case = Case("ctx_runs", 31, 1, 0x0F, random_prefix(rng, 40), 40)
+
+    def coded(index, probability):
+        kind, increment = context_of(index)
+        return ctx_word(kind, increment, int(rng.random() < probability))
+
+    for tile in range(4):
+        probability = rng.choice([0.1, 0.5, 0.9])
+        first = rng.randrange(TABLE.ctx_used)
+        words = [coded(first, probability) for _ in range(12)]
+        for _ in range(6):
+            probability = rng.choice([0.05, 0.3, 0.5, 0.7, 0.95])
+            index = rng.randrange(TABLE.ctx_used - 256)
+            for distance in range(1, 6):
+                words.append(coded(index, probability))
+                if distance > 1:
+                    words.append(bypass_word([rng.getrandbits(1) for _ in range(8 * (distance - 1))]))
+                words.append(coded(index, probability))
+            for partner in [index ^ 1, index + 256]:
+                for _ in range(6):
+                    words += [coded(index, probability), coded(partner, probability)]
+            words += [qp_delta_word(rng.choice([-5, -3, 2, 4, 9])), mvd_word(rng.randint(-9, 9), rng.randint(1, 9))]
         case.words[tile] = words + [term_word(1)]
     return case
 
@@ -277,6 +320,7 @@ def main():
     args = parser.parse_args()
 
     cases = [workload(), south(), mixed(), overflow(), errors()] + two_slices() + [stalls(), ff_runs()]
+    cases += [ctx_runs(), workload("workload_south", 0x0F)]
     for case in cases:
         expected = write_case(case, args.output)
         print(f"{case.name}: words {[len(w) for w in case.words]} "
