@@ -408,10 +408,10 @@ endef
 build/steps/signoff/%.pass: %
 	@date +%s > $@
 
-SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate scan-flush flat-clock-top \
-  check-targets-final flat-timing-top upf-check plants
+SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
+  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants
 
-.PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate scan-flush \
+.PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
 
 # One step at a time, because a whole sign-off run takes most of the machine
@@ -435,6 +435,10 @@ signoff-top-north-off: finish-top $(TOP_WORK)/bump_map.csv
 
 fourstate:
 	$(MAKE) -C tests/fourstate all
+
+# Header AW after the last active tile's done, over every bench run, and a limit that the header run must miss
+header-latency:
+	$(MAKE) -C tests/header all fault
 
 scan-flush: finish-tile finish-top
 	$(MAKE) -C tests/scan all TILE_ODB=$(TILE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb
@@ -515,7 +519,7 @@ plants: flat-timing-plant check-targets-final-plant upf-plant
 # Stage checks and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-tile-flow ci-equivalence \
+.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-tile-flow ci-equivalence ci-header \
   ci-early ci-early-tile ci-early-top ci-targets ci-coverage ci-coverage-top ci-coverage-tile
 
 # The placed tile in both modes: names that match nothing, untimed endpoints, macro placement, supply pins
@@ -543,7 +547,7 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 # Steps run side by side in CI_JOBS jobs of at most three cores each, which keeps CI within the machine's 15
 # cores. The longest steps are listed first, so that they start first.
 CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function ci-fourstate \
-  ci-unit ci-model
+  ci-header ci-unit ci-model
 CI_JOBS = 5
 CI_CORES = FLOW_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=2 SIGNOFF_CORES=3
 
@@ -594,6 +598,8 @@ equiv-top: $(TOP_NETLIST)
 	  --const scan_en=0 --const scan_mode=0 --remove-port scan_out
 
 ci-fourstate: fourstate
+
+ci-header: header-latency
 
 # The testbench's mutant check at the top, where every tile copy is drawn from
 ci-mutants:
