@@ -1,37 +1,230 @@
 # Hand-off views for chip integration
 
 HANDOFF = build/handoff
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py
+HANDOFF_VIEWS = python3 scripts/handoff_views.py
+HANDOFF_DROP = python3 scripts/handoff_drop.py
+HANDOFF_SCRIPTS = scripts/handoff_manifest.py scripts/handoff_views.py scripts/handoff_drop.py
 
-# $(call handoff,FILE,SOURCE,STAGE) copies SOURCE to FILE under the hand-off folder once STAGE is made
-define handoff
+# Sign-off runs that the top's netlist, parasitics and drop reports come from. Another finished run can stand
+# in for one of them (make handoff TOP_SIGNOFF=build/signoff/top_full_4), and is then read as it is.
+TILE_SIGNOFF ?= build/signoff/cabac_tile
+TOP_SIGNOFF ?= build/signoff/gisors_cabac
+NORTH_OFF_SIGNOFF ?= build/signoff/gisors_cabac_north_off
+
+# A run must have read the inputs as they are now. Only DRC and LVS read the GDS, and nothing taken from a
+# run rests on them, so a GDS written again from the same DEF does not make the run old.
+HANDOFF_RUN_SKIP ?= *.gds
+HANDOFF_SKIP = $(foreach pattern,$(HANDOFF_RUN_SKIP),--skip '$(pattern)')
+
+# Feed points that sign-off reads, which a run's drop must have been computed with
+BUMP_SOURCES ?= signoff/gisors_cabac.bumps.toml
+
+# SRAM power of the analysis in each tile: two 256x64 at 3 mW and three 128x64 at 2 mW
+TILE_SRAM_MW = 12
+
+# upf-check writes its log here (UPF_WORK of the Makefile, which is set after this file is read)
+UPF_LOG = $(abspath build/upf_check)/upf_check.log
+
+# ---------------------------------------------------------------------------
+# Runs that the views are taken from, redone when what they read changes
+# ---------------------------------------------------------------------------
+
+TILE_SIGNOFF_INPUTS = $(STAMPS)/handoff/cabac_tile.sha256
+$(eval $(call stage-inputs,$(TILE_SIGNOFF_INPUTS),$(TILE_NETLIST) $(TILE_WORK)/final/cabac_tile.def \
+  $(TILE_WORK)/final/cabac_tile.gds $(SRAM_LIBS) $(wildcard constraints/cabac_tile.*.sdc) designs/cabac_tile.json \
+  $(TOP_RTL) $(wildcard rtl/sim/*.sv tb/*.sv tb/*.svh signoff/cabac_tile*.toml),$(TILE_WORK)/final_timing.log \
+  $(TILE_ABSTRACT)/cabac_tile.lef $(SRAM_LIBS)))
+
+build/signoff/cabac_tile/report.json: $(TILE_SIGNOFF_INPUTS)
+	$(MAKE) signoff-tile
+	@$(call consumed,$(TILE_SIGNOFF_INPUTS))
+
+TOP_SIGNOFF_FILES = $(TOP_NETLIST) $(TOP_WORK)/final/gisors_cabac.def $(TOP_WORK)/final/gisors_cabac.gds \
+  $(TILE_WORK)/final/cabac_tile.gds $(TILE_ABSTRACT)/cabac_tile.lef \
+  $(foreach corner,ss tt ff,$(TILE_ABSTRACT)/cabac_tile_$(corner).lib) $(SRAM_LIBS) \
+  $(wildcard constraints/gisors_cabac.*.sdc) design.json $(TOP_RTL) $(wildcard rtl/sim/*.sv tb/*.sv tb/*.svh) \
+  $(wildcard signoff/gisors_cabac*.toml) build/signoff/cabac_tile/report.json
+TOP_SIGNOFF_STAGES = $(TOP_WORK)/final_timing.log $(TILE_ABSTRACT)/cabac_tile.lef $(SRAM_LIBS) \
+  $(TOP_WORK)/bump_map.csv build/signoff/cabac_tile/report.json
+
+TOP_SIGNOFF_INPUTS = $(STAMPS)/handoff/gisors_cabac.sha256
+$(eval $(call stage-inputs,$(TOP_SIGNOFF_INPUTS),$(TOP_SIGNOFF_FILES),$(TOP_SIGNOFF_STAGES)))
+
+build/signoff/gisors_cabac/report.json: $(TOP_SIGNOFF_INPUTS)
+	$(MAKE) signoff-top
+	@$(call consumed,$(TOP_SIGNOFF_INPUTS))
+
+NORTH_OFF_SIGNOFF_INPUTS = $(STAMPS)/handoff/gisors_cabac_north_off.sha256
+$(eval $(call stage-inputs,$(NORTH_OFF_SIGNOFF_INPUTS),$(TOP_SIGNOFF_FILES),$(TOP_SIGNOFF_STAGES)))
+
+build/signoff/gisors_cabac_north_off/report.json: $(NORTH_OFF_SIGNOFF_INPUTS)
+	$(MAKE) signoff-top-north-off
+	@$(call consumed,$(NORTH_OFF_SIGNOFF_INPUTS))
+
+UPF_CHECK_INPUTS = $(STAMPS)/handoff/upf-check.sha256
+$(eval $(call stage-inputs,$(UPF_CHECK_INPUTS),$(TOP_RESULTS)/6_final.odb upf/gisors_cabac.upf \
+  flow/gisors_cabac/upf_check.tcl,$(TOP_WORK)/final_timing.log))
+
+$(UPF_LOG): $(UPF_CHECK_INPUTS)
+	$(MAKE) upf-check
+	@$(call consumed,$(UPF_CHECK_INPUTS))
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# $(call handoff-copy,FILE,SOURCE,PREREQUISITES,GENERATOR,TARGET[,OPTIONS]) copies SOURCE once its stage is made
+define handoff-copy
 HANDOFF_FILES += $(HANDOFF)/$1
-$(HANDOFF)/$1: $3
-	@mkdir -p $$(@D)
-	cp $(strip $2) $$@
+$(HANDOFF)/$1: $3 $(HANDOFF_SCRIPTS)
+	$(HANDOFF_MANIFEST) copy $2 $$@ --handoff $(HANDOFF) --generator '$4' --target $5 $6
 endef
 
-# Tile: abstract, layout, routed netlist and parasitics, and constraints by mode
-$(eval $(call handoff,cabac_tile/cabac_tile.lef,$(TILE_ABSTRACT)/cabac_tile.lef,$(TILE_ABSTRACT)/cabac_tile.lef))
-$(foreach corner,ss tt ff,$(eval $(call handoff,cabac_tile/cabac_tile_$(corner).lib,\
-  $(TILE_ABSTRACT)/cabac_tile_$(corner).lib,$(TILE_ABSTRACT)/cabac_tile.lef)))
-$(eval $(call handoff,cabac_tile/cabac_tile.gds,$(TILE_WORK)/final/cabac_tile.gds,$(TILE_WORK)/final_timing.log))
-$(eval $(call handoff,cabac_tile/cabac_tile.v,$(TILE_RESULTS)/6_final.v,$(TILE_WORK)/final_timing.log))
-$(eval $(call handoff,cabac_tile/cabac_tile.spef,$(TILE_RESULTS)/6_final.spef,$(TILE_WORK)/final_timing.log))
-$(foreach sdc,$(wildcard constraints/cabac_tile.*.sdc),$(eval $(call handoff,cabac_tile/$(notdir $(sdc)),$(sdc),$(sdc))))
+# Tile: abstract, layout, and the routed netlist with the parasitics that the abstract was timed on
+TILE_VIEWS = $(addprefix $(HANDOFF)/cabac_tile/cabac_tile,.lef _ss.lib _tt.lib _ff.lib)
+HANDOFF_FILES += $(TILE_VIEWS)
 
-# Top: layout with the tiles merged, routed netlist and parasitics, constraints by mode, power intent and bumps
-$(eval $(call handoff,gisors_cabac/gisors_cabac.gds,$(TOP_WORK)/final/gisors_cabac.gds,$(TOP_WORK)/final_timing.log))
-$(eval $(call handoff,gisors_cabac/gisors_cabac.v,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final_timing.log))
-$(eval $(call handoff,gisors_cabac/gisors_cabac.spef,$(TOP_RESULTS)/6_final.spef,$(TOP_WORK)/final_timing.log))
-$(foreach sdc,$(wildcard constraints/gisors_cabac.*.sdc),$(eval $(call handoff,gisors_cabac/$(notdir $(sdc)),$(sdc),$(sdc))))
-$(eval $(call handoff,gisors_cabac/gisors_cabac.upf,upf/gisors_cabac.upf,upf/gisors_cabac.upf))
-$(eval $(call handoff,gisors_cabac/bumps.toml,$(TOP_WORK)/bumps.toml,$(TOP_WORK)/final_timing.log))
+$(TILE_VIEWS) &: $(TILE_ABSTRACT)/cabac_tile.lef $(HANDOFF_SCRIPTS)
+	$(HANDOFF_VIEWS) abstract --design cabac_tile --views $(TILE_ABSTRACT) \
+	  --functional-sdc constraints/cabac_tile.func.sdc --dest $(HANDOFF)/cabac_tile --handoff $(HANDOFF) \
+	  --generator flow/common/abstract.tcl --target abstract-tile
 
-.PHONY: handoff
+HANDOFF_FILES += $(HANDOFF)/cabac_tile/cabac_tile.gds
+$(HANDOFF)/cabac_tile/cabac_tile.gds: $(TILE_WORK)/final_timing.log $(HANDOFF_SCRIPTS)
+	$(HANDOFF_VIEWS) gds $(TILE_WORK)/final/cabac_tile.gds $@ --handoff $(HANDOFF) \
+	  --generator 'flow stage finish' --target finish-tile
 
-handoff: $(HANDOFF)/SHA256SUMS
+$(eval $(call handoff-copy,cabac_tile/cabac_tile.v,$(TILE_RESULTS)/6_final.v,$(TILE_WORK)/final_timing.log,\
+  flow stage finish,finish-tile))
+$(eval $(call handoff-copy,cabac_tile/cabac_tile.spef,$(TILE_RESULTS)/6_final.spef,$(TILE_WORK)/final_timing.log,\
+  flow stage finish,finish-tile,--note 'one extraction that the abstract read for every corner'))
 
-$(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
-	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > $(@F)
-	cat $@
+# Top: layout with the tiles merged, and sign-off's netlist and parasitics, which name the same nets
+HANDOFF_FILES += $(HANDOFF)/gisors_cabac/gisors_cabac.gds
+$(HANDOFF)/gisors_cabac/gisors_cabac.gds: $(TOP_WORK)/final_timing.log $(HANDOFF_SCRIPTS)
+	$(HANDOFF_VIEWS) gds $(TOP_WORK)/final/gisors_cabac.gds $@ --cell cabac_tile=8 --handoff $(HANDOFF) \
+	  --generator 'flow stage finish' --target finish-top
 
+$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.v,$(TOP_SIGNOFF)/layout/final.v,$(TOP_SIGNOFF)/report.json,\
+  sign-off layout export,signoff-top,--run $(TOP_SIGNOFF) $(HANDOFF_SKIP) --note 'written from the DEF that sign-off judged'))
+$(foreach corner,SS TT FF,$(eval $(call handoff-copy,gisors_cabac/gisors_cabac_$(corner).spef,\
+  $(TOP_SIGNOFF)/parasitics/$(corner).spef,$(TOP_SIGNOFF)/report.json,sign-off extraction,signoff-top,\
+  --run $(TOP_SIGNOFF) $(HANDOFF_SKIP) --note 'corner $(corner)')))
+
+# Constraints by mode, and the power intent with the result of its check on the routed top
+$(foreach mode,func func_north_off scan_shift,$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.$(mode).sdc,\
+  constraints/gisors_cabac.$(mode).sdc,constraints/gisors_cabac.$(mode).sdc,constraints (committed),handoff)))
+$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.upf,upf/gisors_cabac.upf,upf/gisors_cabac.upf,upf (committed),handoff))
+
+HANDOFF_FILES += $(HANDOFF)/gisors_cabac/gisors_cabac.upf_check.txt
+$(HANDOFF)/gisors_cabac/gisors_cabac.upf_check.txt: $(UPF_LOG) $(HANDOFF_SCRIPTS)
+	$(HANDOFF_VIEWS) upf-result $(UPF_LOG) $@ --handoff $(HANDOFF) --generator flow/gisors_cabac/upf_check.tcl \
+	  --target upf-check
+
+# Bump map for the package
+HANDOFF_FILES += $(HANDOFF)/gisors_cabac/bump_map.csv
+$(HANDOFF)/gisors_cabac/bump_map.csv: $(TOP_WORK)/bump_map.csv $(HANDOFF_SCRIPTS)
+	$(HANDOFF_VIEWS) bumps $(TOP_WORK)/bump_map.csv $@ --handoff $(HANDOFF) \
+	  --generator flow/gisors_cabac/bumps.tcl --target bumps-top
+
+# Static drop of each rail with all tiles on and with the north row off
+# $(call handoff-drop,STATE,RAIL,RUN,WORDS,TARGET[,NOTE])
+define handoff-drop
+HANDOFF_FILES += $(HANDOFF)/gisors_cabac/drop/$1.$2.rst
+$(HANDOFF)/gisors_cabac/drop/$1.$2.rst: $3/report.json $(BUMP_SOURCES) $(HANDOFF_SCRIPTS)
+	$(HANDOFF_DROP) $$@ --run $3 --rail $2 $(if $(filter VSS,$2),--ground) --state '$4' --target $5 \
+	  --sram 'u_tile_*=$(TILE_SRAM_MW)' --sources $(BUMP_SOURCES) $(HANDOFF_SKIP) --handoff $(HANDOFF) \
+	  $(if $6,--note '$6')
+endef
+
+$(foreach rail,VDD VDD_SW VSS,$(eval $(call handoff-drop,all_on,$(rail),$(TOP_SIGNOFF),all tiles on,signoff-top)))
+
+# Sign-off takes every supply as on and counts every tile copy at its own run's power
+NORTH_OFF_VDD_SW = With the row off this rail carries no current, and the figure stands for no real state.
+NORTH_OFF_VSS = The north tiles count at the power of their own run though the row is off, so the figure is high.
+$(foreach rail,VDD VDD_SW VSS,$(eval $(call handoff-drop,north_off,$(rail),$(NORTH_OFF_SIGNOFF),north row off,\
+  signoff-top-north-off,$(NORTH_OFF_$(rail)))))
+
+# ---------------------------------------------------------------------------
+# Manifest and checksums
+# ---------------------------------------------------------------------------
+
+.PHONY: handoff handoff-plants
+
+handoff: $(HANDOFF)/MANIFEST.csv
+
+$(HANDOFF)/MANIFEST.csv $(HANDOFF)/SHA256SUMS &: $(HANDOFF_FILES) $(TILE_SIGNOFF)/report.json $(HANDOFF_SCRIPTS)
+	$(HANDOFF_MANIFEST) write $(HANDOFF_FILES) --handoff $(HANDOFF) --judged $(TILE_SIGNOFF) --judged $(TOP_SIGNOFF)
+	cat $(HANDOFF)/SHA256SUMS
+
+# ---------------------------------------------------------------------------
+# Each check above, shown failing on a bad input
+# ---------------------------------------------------------------------------
+
+HANDOFF_PLANT = build/handoff_plant
+PLANT_HANDOFF = --handoff $(HANDOFF_PLANT)/handoff --generator plant --target handoff-plants
+PLANT_DROP = $(HANDOFF_DROP) $(HANDOFF_PLANT)/handoff/drop.rst --rail VDD --state 'all tiles on' \
+  --handoff $(HANDOFF_PLANT)/handoff --target handoff-plants
+
+# $(call expect-fail,NAME,MESSAGE) ends the command before it, which must fail with MESSAGE
+expect-fail = > $(HANDOFF_PLANT)/$1.log 2>&1 && { echo "$1: passed on a bad input"; exit 1; } || \
+  grep -q "$2" $(HANDOFF_PLANT)/$1.log || { echo "$1: failed for another reason:"; cat $(HANDOFF_PLANT)/$1.log; exit 1; }; \
+  echo "$1: fails as planted: $$(cat $(HANDOFF_PLANT)/$1.log)"
+
+handoff-plants: $(TOP_SIGNOFF)/report.json $(TILE_ABSTRACT)/cabac_tile.lef $(HANDOFF_SCRIPTS)
+	rm -rf $(HANDOFF_PLANT) && mkdir -p $(HANDOFF_PLANT)/run/ir $(HANDOFF_PLANT)/stale/ir $(HANDOFF_PLANT)/views \
+	  $(HANDOFF_PLANT)/handoff
+
+# drop: a report without its ir section, a voltage file of another rail, another bump map, other inputs
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(TOP_SIGNOFF)/report.json $(HANDOFF_PLANT)/run/report.json
+	ln -s $(abspath $(TOP_SIGNOFF))/ir/VDD.voltage.csv $(abspath $(TOP_SIGNOFF))/ir/VDD.log $(HANDOFF_PLANT)/run/ir/
+	$(PLANT_DROP) --run $(HANDOFF_PLANT)/run --skip '*' $(call expect-fail,drop-section,has no ir section)
+	cp $(TOP_SIGNOFF)/report.json $(HANDOFF_PLANT)/stale/report.json
+	ln -s $(abspath $(TOP_SIGNOFF))/ir/VSS.voltage.csv $(HANDOFF_PLANT)/stale/ir/VDD.voltage.csv
+	ln -s $(abspath $(TOP_SIGNOFF))/ir/VDD.log $(HANDOFF_PLANT)/stale/ir/VDD.log
+	$(PLANT_DROP) --run $(HANDOFF_PLANT)/stale --skip '*' $(call expect-fail,drop-voltages,but the report gives)
+	printf '[power.sources]\nVDD = [["M9", 9.125, 27.856]]\n' > $(HANDOFF_PLANT)/one_bump.toml
+	$(PLANT_DROP) --run $(TOP_SIGNOFF) --skip '*' --sources $(HANDOFF_PLANT)/one_bump.toml \
+	  $(call expect-fail,drop-bumps,so the run is of another bump map)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["inputs"] = {path: "0" * 64 for path in report["inputs"]}; json.dump(report, open(sys.argv[1], "w"))' \
+	  $(HANDOFF_PLANT)/stale/report.json
+	$(PLANT_DROP) --run $(HANDOFF_PLANT)/stale $(call expect-fail,drop-stale,was made from other versions)
+
+# bump map: comments and header without rows, and no pitch
+	printf '# bump centres in um from the lower left corner (0, 0)\n# pitch 50.000 um\nnet,x_um,y_um\n' \
+	  > $(HANDOFF_PLANT)/no_rows.csv
+	$(HANDOFF_VIEWS) bumps $(HANDOFF_PLANT)/no_rows.csv $(HANDOFF_PLANT)/handoff/bumps.csv $(PLANT_HANDOFF) \
+	  $(call expect-fail,bumps-rows,has no bump rows)
+	printf '# bump centres in um from the lower left corner (0, 0)\nnet,x_um,y_um\nVDD,9.125,27.856\n' \
+	  > $(HANDOFF_PLANT)/no_pitch.csv
+	$(HANDOFF_VIEWS) bumps $(HANDOFF_PLANT)/no_pitch.csv $(HANDOFF_PLANT)/handoff/bumps.csv $(PLANT_HANDOFF) \
+	  $(call expect-fail,bumps-pitch,states no pitch)
+
+# abstract: a driving cell in its SDC, and a session that read another corner's views
+	cp $(TILE_ABSTRACT)/* $(HANDOFF_PLANT)/views/
+	grep '^set_driving_cell' constraints/cabac_tile.func.sdc >> $(HANDOFF_PLANT)/views/abstract.sdc
+	$(HANDOFF_VIEWS) abstract --design cabac_tile --views $(HANDOFF_PLANT)/views \
+	  --functional-sdc constraints/cabac_tile.func.sdc --dest $(HANDOFF_PLANT)/handoff $(PLANT_HANDOFF) \
+	  $(call expect-fail,abstract-driver,sets a driving cell)
+	cp $(TILE_ABSTRACT)/abstract.sdc $(HANDOFF_PLANT)/views/
+	sed -e 's/_FF_nldm/_SS_nldm/' $(TILE_ABSTRACT)/abstract_ff.log > $(HANDOFF_PLANT)/views/abstract_ff.log
+	$(HANDOFF_VIEWS) abstract --design cabac_tile --views $(HANDOFF_PLANT)/views \
+	  --functional-sdc constraints/cabac_tile.func.sdc --dest $(HANDOFF_PLANT)/handoff $(PLANT_HANDOFF) \
+	  $(call expect-fail,abstract-corner,names views of corner ss besides ff)
+
+# layout: the tile's GDS where the top's, with eight tiles, belongs
+	$(HANDOFF_VIEWS) gds $(TILE_WORK)/final/cabac_tile.gds $(HANDOFF_PLANT)/handoff/top.gds --cell cabac_tile=8 \
+	  $(PLANT_HANDOFF) $(call expect-fail,gds-tiles,places cabac_tile 0 times)
+
+# power intent result: a check that failed
+	printf 'upf check: read gisors_cabac.upf\nupf check: FAIL, 2 problems\n' > $(HANDOFF_PLANT)/upf_check.log
+	$(HANDOFF_VIEWS) upf-result $(HANDOFF_PLANT)/upf_check.log $(HANDOFF_PLANT)/handoff/upf.txt $(PLANT_HANDOFF) \
+	  $(call expect-fail,upf-result,not a pass)
+
+# manifest: a view without a record of its origin
+	echo plant > $(HANDOFF_PLANT)/handoff/orphan.txt
+	$(HANDOFF_MANIFEST) write $(HANDOFF_PLANT)/handoff/orphan.txt --handoff $(HANDOFF_PLANT)/handoff \
+	  $(call expect-fail,manifest-record,has no record of its origin)
