@@ -1,69 +1,231 @@
 Gisors-CABAC integration notes
 ==============================
 
-This page is for the team that places Gisors-CABAC in the 8K encoder chip. It
-says what the block expects from its surroundings and what it hands over. The
-ports, registers and coding rules are in the interface specification, and the
-block's own structure is in the specification.
+Gisors-CABAC goes into the 8K encoder chip as one hard block of 419.624 um by
+255.712 um. Eight copies of the hardened tile partition ``cabac_tile`` sit in
+two rows, and a horizontal spine between them holds all of the top's logic.
+Every signal pin is on the west or the east edge, inside the spine band, and
+the three supplies come in through bumps on the block's M9 straps. The
+north row of tiles runs on the switched rail ``VDD_SW``, which the chip turns
+off for 4K-class streams. These notes say what the block expects from the
+chip and what we hand over. Ports, registers and coding rules are in the
+Gisors-CABAC interface, and the block's own structure in the Gisors-CABAC
+specification.
 
-Hand-off views
---------------
+The layout figures below come from top-route-5 and tile-route-2 and from the
+runs on them named in each table. The bump map changed after those runs, and
+sign-off is being run again on it, so the drop tables wait for that run.
+
+Outline and placement
+---------------------
+
+The die is 4 tiles and 5 channels of 8.64 um across, and 2 tiles, the 50.22 um
+spine and 2 edge channels up (see the specification, section Floorplan). Each
+tile is 94.106 um square with all its pins on one edge on M5, and that edge
+faces the spine. The south row is mirrored about the x axis so that its pins
+face up.
+
+.. list-table:: Tile placement (lower left corner of each tile, um)
+   :header-rows: 1
+
+   * - instance
+     - logical tile
+     - x
+     - y
+     - orientation
+   * - ``u_tile_s0`` to ``u_tile_s3``
+     - 0 to 3
+     - 8.640, 111.408, 214.176, 316.896
+     - 8.640
+     - FS (mirrored, MX)
+   * - ``u_tile_n0`` to ``u_tile_n3``
+     - 4 to 7
+     - 8.640, 111.408, 214.176, 316.896
+     - 152.966
+     - N (R0)
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers and span
+   * - west
+     - ``syn_valid``, ``syn_data``, ``syn_ready``, ``core_clk``, ``core_rst_n``,
+       ``cfg_rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
+       ``scan_out``
+     - 566 pins on M4 and M6, y = 103.8 to 152.0 um
+   * - east
+     - ``m_axi_*``, ``s_axil_*``, ``cfg_irq``, ``cfg_phase``, ``pmu_pwr_req``,
+       ``pmu_pwr_ack``
+     - 331 pins on M4 and M6, y = 103.8 to 152.0 um
+   * - top face
+     - VDD, ``VDD_SW``, VSS
+     - bumps on the M9 straps (see Bumps and drop below)
+
+Signals use M1 to M7, and M7 also carries power straps. The mesh takes M8 and
+M9. The pin positions are in the GDS as labels on the pins. We hand over no
+LEF or DEF of the whole block yet.
+
+Clocks
+------
+
+``core_clk`` is the only clock input, at 1.25 ns. One tree reaches the top's
+12,670 flops and the eight tiles' ``clk`` pins. The tree builder counts each
+tile's own insertion from its timing view, so both levels' flops land
+together. The balance point that the chip should aim at is the mean clock
+arrival at the spine's own registers, which is where every port is registered
+and where the port budgets count from. In other words, the chip can treat the
+``core_clk`` pin as a clock sink with the latency in the table below, and the
+budgets then hold as written.
+
+.. list-table:: Clock arrival from the ``core_clk`` pin (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - mean arrival at the spine's registers (balance point)
+     - 438.8
+     - 329.4
+     - 267.0
+     - top-signoff-4
+   * - all flops of both levels, flat
+     - 392.4 to 453.4
+     - 296.4 to 341.7
+     - 241.0 to 278.3
+     - top-flat-1
+   * - skew across both levels, flat
+     - 61.0
+     - 45.3
+     - 37.3
+     - top-flat-1
+   * - ``cfg_clk`` flops, flat
+     - 430.8 to 436.0
+     - 322.0 to 326.7
+     - 259.7 to 264.4
+     - top-flat-1
+   * - insertion inside a tile, from its pin
+     - at most 199.5
+     -
+     -
+     - top-targets-5
+   * - skew inside a tile
+     - 33.9
+     -
+     -
+     - top-targets-5
+
+The limits are 600 ps of insertion, 710 ps through the ``cfg_clk`` divider and
+100 ps of skew across the hierarchy (see the specification, section Clocks and
+resets).
+
+The register port runs on ``cfg_clk``, which the block makes from
+``core_clk`` by a clock gate that opens on every other cycle. ``cfg_phase`` is
+high in each ``core_clk`` cycle that ends on a ``cfg_clk`` rising edge. The
+AXI4-Lite master outside must launch and sample on those edges only. It can
+run on ``core_clk`` and use ``cfg_phase`` as its enable, or on a divided clock
+of its own that is kept in phase with it. In scan shift the gate passes
+``core_clk`` straight through, so there is no ``cfg_clk``.
+
+Port budgets
+------------
+
+The table gives the part of each cycle that belongs to the logic outside the
+block, in ps, from the balance point above. The block keeps the rest. Minimum
+delays are 0, inputs are driven by a BUFx4 and outputs see 3 fF. The
+constraints of each mode are in the hand-off.
+
+.. list-table:: Port budgets in the functional modes
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside (ps)
+     - inside (ps)
+   * - syntax streams
+     - ``syn_valid``, ``syn_data`` in, ``syn_ready`` out
+     - ``core_clk``
+     - 560
+     - 690
+   * - AXI4 master
+     - ``m_axi_*`` out and in
+     - ``core_clk``
+     - 625
+     - 625
+   * - AXI4-Lite slave
+     - ``s_axil_*`` in and out
+     - ``cfg_clk``
+     - 1000
+     - 1500
+   * - interrupt
+     - ``cfg_irq`` out
+     - ``cfg_clk``
+     - 1000
+     - 1500
+   * - register port phase
+     - ``cfg_phase`` out
+     - ``core_clk``
+     - 625
+     - 625
+   * - PMU handshake
+     - ``pmu_pwr_req`` out, ``pmu_pwr_ack`` in
+     - ``core_clk``
+     - 680
+     - 570
+   * - scan
+     - ``scan_in`` in, ``scan_out`` out
+     - ``core_clk``
+     - 625
+     - 625
+   * - resets
+     - ``core_rst_n``, ``cfg_rst_n``, ``axi_rst_n``
+     - none
+     - asynchronous, at most 1000 ps from the pin to the first synchronizer
+       flop, no hold check
+     -
+
+In scan shift (``core_clk`` at 10 ns) every port gets 5 ns outside. The
+``pmu_pwr_ack`` input is timed as a synchronous input on ``core_clk``, so the
+PMU must launch it from ``core_clk`` or bring it into that domain first. The
+worst setup slack of the top in sign-off is +60.3 ps at SS, on the path from
+a north tile's last scan flop to ``scan_out[14]``, and the worst hold slack
++8.1 ps at FF (top-signoff-4).
+
+Resets
+------
+
+The three resets are active low. Each passes through two ``core_clk`` flops
+without asynchronous clear, so it acts two cycles after the pin falls and lets
+go two cycles after it rises, and the clock must run while a reset is held.
+Every pulse must last at least 4 ``core_clk`` cycles. At power-on all three are
+asserted together, because each is the only reset of its own registers.
+Later each can be pulsed alone:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - made by
-     - notes
-   * - top GDS with the eight tiles merged
-     - the top flow's final stage
-     - SRAMs are left empty in the GDS (abstract macros of the kit)
-   * - top DEF and netlist
-     - the top flow's final stage
-     - the DEF is what the sign-off command reads
-   * - tile LEF and Liberty (SS, TT, FF)
-     - ``make abstract-tile``
-     - each corner written in a session of its own, timed without an input
-       driving cell
-   * - SPEF of each level
-     - the sign-off command's extraction
-     - one file a corner
-   * - SDC by mode
-     - ``constraints/``
-     - ``func``, ``func_north_off`` and ``scan_shift`` at the top
-   * - UPF
-     - ``upf/gisors_cabac.upf``
-     - read by the router and held against the routed top by ``make upf-check``
-   * - bump feed points
-     - ``flow/gisors_cabac/bumps.tcl``
-     - one row a bump: rail, layer, x and y
+   * - reset
+     - what it clears
+     - what the chip sees
+   * - ``core_rst_n``
+     - the coding engine, every tile, the spine, merger, registers and the
+       power-state controller
+     - ``syn_ready`` low, ``cfg_clk`` paused and ``pmu_pwr_req`` low, while
+       bursts already issued on AXI4 are finished with strobes low
+   * - ``cfg_rst_n``
+     - the AXI4-Lite handshake, its read data and ``cfg_irq``
+     - the register port's ready and valid outputs low; a running slice, its
+       events and the power state survive
+   * - ``axi_rst_n``
+     - the AXI4 writer's record of issued bursts
+     - must go with the NoC's own reset, or with ``core_rst_n`` at power-on
 
-Every view is rebuilt from the checkout by ``make``, which collects them in
-``build/handoff`` with a list of their SHA-256 sums. Figures that rest on the
-SRAMs' power (2 mW for each 128x64, 3 mW for each 256x64) are estimates, and
-the SRAM timing views are typical only.
-
-Clocks and resets
------------------
-
-``core_clk`` is the only clock input. The register port runs on ``cfg_clk``,
-which the block makes by gating ``core_clk`` on alternate cycles, and the
-block drives ``cfg_phase`` high in each ``core_clk`` cycle that ends on a
-``cfg_clk`` rising edge. The AXI4-Lite master outside must launch and sample
-on those edges only, which it can find from ``cfg_phase`` (625 ps budget) or
-from its own divided copy of ``core_clk``.
-
-The clock tree of the top balances the tiles' flops with the top's own, from
-the ``core_clk`` port, within the requirements' 600 ps of insertion and 100 ps of
-skew. The neighbouring blocks are balanced to the same spine, so the chip's
-clock must arrive at ``core_clk`` with the latency that the chip plan gives
-that spine.
-
-The three resets are active low, synchronized inside, and must be asserted
-together at power-on for at least 4 ``core_clk`` cycles with the clock
-running. Later, each can be pulsed alone, with the outcome that the interface
-specification states. ``axi_rst_n`` must go with the NoC's own reset, because
-it clears the AXI4 writer's record of issued bursts.
+The full outcome of each reset is in the interface, section Clocks and resets.
+The PMU must not be reset with the block.
 
 Power
 -----
@@ -73,40 +235,276 @@ Power
 
    * - supply
      - domain
-     - where
-   * - ``VDD``
-     - ``PD_AON``: top and south tiles
-     - bumps over the spine and the south row
+     - feeds
+   * - VDD
+     - ``PD_AON``
+     - the spine's cells and the south tiles
    * - ``VDD_SW``
-     - ``PD_NORTH``: north tiles
-     - bumps over the north row only
-   * - ``VSS``
+     - ``PD_NORTH``
+     - the north tiles only
+   * - VSS
      - shared
-     - bumps over the whole block
+     - everything
 
-The chip's own supply switch drives ``VDD_SW``. The block contains no switch
-cell, and the north tiles' outputs are clamped to 0 inside the top. The
-switch is driven through the PMU from ``pmu_pwr_req`` and answers on
-``pmu_pwr_ack``, a four-phase handshake on levels, and the PMU must not be reset
-with the block. Each rail's bumps stand on a 50 um square grid, and the VSS grid is
-offset from the power grid by about half a pitch both ways (pads about 35 um
-apart). The static drop
-budget is 2.0% for the top and 0.4% inside a tile at the sustained workload's
-power.
+Both rails are at the same voltage. The chip's own switch drives ``VDD_SW``,
+and the block contains no switch cell. Software asks for the north row by
+writing ``POWER.north_on``, and the block then runs the handshake with the PMU
+on levels:
+
+1. The block raises ``pmu_pwr_req``.
+2. The PMU switches ``VDD_SW`` on and raises ``pmu_pwr_ack`` once the rail has
+   settled.
+3. The block runs the north clocks with the north resets asserted for 32
+   cycles, releases the resets, and opens the clamps 3 cycles later. It sets
+   the ``power_done`` event.
+
+To power down, the block waits for every slice that uses a north tile to end,
+stops the north clocks, closes the clamps, asserts the north resets and drops
+``pmu_pwr_req``. The PMU switches the rail off and drops ``pmu_pwr_ack``, and
+the block then takes the row as off and sets ``power_done``. After a core
+reset the request is low, and the block waits for the acknowledge to be low
+before it takes the row as off.
+
+With the row off, the north tiles are held in reset with their clocks stopped
+and their outputs clamped, and a slice start that names a north tile is
+refused with the ``start_refused`` event. South-only slices run as usual, also
+during a transition. The ``func_north_off`` constraints time this state. The
+sequence in full is in the interface, section Power sequencing.
+
+Isolation
+---------
+
+Every output bit of each north tile, 408 in all, passes through an AND clamp
+(``cabac_iso_and``) in the spine before it reaches any always-on cell. The
+clamps are on VDD and hold their outputs at 0 while the row is off or in
+transition. Scan mode forces them open. In top-route-5 all 408 outputs reach
+their clamp directly, with no buffer between, because the clamps and the nets
+into them are kept from timing repair. The north tiles' inputs come from the
+always-on domain and need no isolation, and no clock leaves the north domain.
+
+The clamps are ordinary cells of the RTL, so the UPF gives the north outputs
+no isolation strategy and no tool adds cells for them. A power-aware check that
+knows isolation only by its library cells will list the 408 outputs as
+crossings without isolation. The UPF was read by the router and held against
+the routed top (top-upf-5): ``PD_NORTH`` holds the four north tiles on
+``VDD_SW``, and ``PD_AON`` every other instance on VDD.
 
 Scan
 ----
 
-The top has 16 scan chains on ``scan_in`` and ``scan_out``, shifted at 100 MHz
-on ``core_clk`` with ``scan_en`` and ``scan_mode`` high. The chains pass through
-the north tiles, so the north rail must be on during shift. ``scan_mode`` forces
-``pmu_pwr_req`` high, and the tester must wait for ``pmu_pwr_ack`` before the
-first shift. The SDFH scan flops have only an inverting output, so a chain
-inverts once for each flop on it.
+The top has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted at
+100 MHz on ``core_clk`` with ``scan_en`` and ``scan_mode`` high. Chain k runs
+through the top's flops of the k-th stripe of the spine and through one chain
+of the south tile and one of the north tile in that stripe's column, so the
+chains pass through the north row and its rail must be on during shift.
 
-Known limits
-------------
+The tester must:
 
-- The top's cell count is above its planned size; see the README's table.
-- The tile's sign-off is open on its mutant score alone, and the top's
-  sign-off state is in the README.
+1. Run ``core_clk`` and set ``scan_mode`` high, which forces ``pmu_pwr_req``
+   high.
+2. Wait for ``pmu_pwr_ack`` before the first shift.
+3. Shift with ``scan_en`` high at up to 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - run
+   * - 16 at the top
+     - 2,753 or 2,754 each
+     - top-scan-5
+   * - 4 in each tile
+     - 981 each
+     - top-scan-5
+
+The scan flops have only an inverting output, so each chain inverts once for
+every flop on it: a chain of 2,753 flops inverts and one of 2,754 does not.
+Every chain was traced through both routed netlists and flushed in
+simulation without delays (top-scan-5). Capture was not simulated, and the
+shift mode's timing comes from sign-off and flat timing only.
+
+Bumps and drop
+--------------
+
+The bumps form one array at 50 um pitch over the whole die, with power and
+ground sites as a checkerboard and ``VDD_SW`` only over the north row (see
+the specification, section Power). The hand-off's bump map
+(``gisors_cabac/bump_map.csv``) gives every bump centre in um from the die's
+lower left corner, one row a bump, with the pitch and the origin in its
+comment lines. The current map holds 14 VDD, 9 ``VDD_SW`` and 22 VSS bumps.
+
+The requirements allow 3% of static drop at 1.25 times the workload's power,
+which is 2.4% at the workload's power. The top's share is 2.1% and the tile's
+0.3%, and the two add. The tile's own drop is 0.18% (tile-signoff-4).
+
+Every drop figure below is an estimate, because each tile counts at its own
+run's 17.1 mW, of which 12.0 mW is the SRAM power of the analysis (3 mW for
+each 256x64 and 2 mW for each 128x64, tile-signoff-4). Sign-off takes every
+supply as on and counts every tile copy at its own run's power. With the
+north row off, the ``VDD_SW`` figure therefore stands for no real state, and
+the VSS figure still carries the north tiles and so reads high.
+
+.. list-table:: Static drop, all tiles on. TO BE FILLED from the final top sign-off run (``make signoff-top``, build/signoff/gisors_cabac)
+   :header-rows: 1
+
+   * - rail
+     - worst drop (estimate)
+     - place (estimate)
+     - rail power (estimate)
+     - limit
+     - earlier bump map, top-signoff-4
+   * - VDD
+     - to be filled
+     - to be filled
+     - to be filled
+     - 2.1%
+     - 0.93% (6.51 mV) at ``u_tile_s0``, 85.7 mW
+   * - ``VDD_SW``
+     - to be filled
+     - to be filled
+     - to be filled
+     - 2.1%
+     - 1.29% (9.03 mV) at ``u_tile_n0``, 68.4 mW
+   * - VSS
+     - to be filled
+     - to be filled
+     - to be filled
+     - 2.1%
+     - 1.44% (10.05 mV) at ``u_tile_s1``, 154 mW
+
+.. list-table:: Static drop, north row off. TO BE FILLED from the north-off top sign-off run (``make signoff-top-north-off``, build/signoff/gisors_cabac_north_off)
+   :header-rows: 1
+
+   * - rail
+     - worst drop (estimate)
+     - place (estimate)
+     - rail power (estimate)
+     - limit
+   * - VDD
+     - to be filled
+     - to be filled
+     - to be filled
+     - 2.1%
+   * - ``VDD_SW``
+     - no real state
+     - no real state
+     - no real state
+     - 2.1%
+   * - VSS
+     - to be filled (high)
+     - to be filled
+     - to be filled
+     - 2.1%
+
+The earlier figures are from the 85 bumps of the first map, with 81 feed
+points on VDD, 54 on ``VDD_SW`` and 112 on VSS, and were judged against 2.0%.
+The hand-off's drop reports (``gisors_cabac/drop``) give each figure with its
+run, and a report is only written from a run whose feed points are those of
+the committed bump map. Current density was not judged.
+
+Hand-off views
+--------------
+
+``make`` builds every view from the checkout into ``build/handoff``, running
+the stages and sign-off runs that each needs. ``MANIFEST.csv`` gives each
+file's generator, make target, commit, source and SHA-256, and says whether a
+sign-off run read that very file. ``SHA256SUMS`` covers every file, the
+manifest too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - made by
+   * - ``cabac_tile/cabac_tile.lef``
+     - the tile's abstract
+     - ``make abstract-tile``
+   * - ``cabac_tile/cabac_tile_{ss,tt,ff}.lib``
+     - the tile's timing at each corner
+     - ``make abstract-tile``
+   * - ``cabac_tile/cabac_tile.gds``
+     - the tile's layout
+     - ``make finish-tile``
+   * - ``cabac_tile/cabac_tile.v``, ``cabac_tile.spef``
+     - the tile's routed netlist and parasitics
+     - ``make finish-tile``
+   * - ``gisors_cabac/gisors_cabac.gds``
+     - the block's layout with the eight tiles merged
+     - ``make finish-top``
+   * - ``gisors_cabac/gisors_cabac.v``
+     - the block's routed netlist
+     - ``make signoff-top``
+   * - ``gisors_cabac/gisors_cabac_{SS,TT,FF}.spef``
+     - the block's parasitics at each corner
+     - ``make signoff-top``
+   * - ``gisors_cabac/gisors_cabac.{func,func_north_off,scan_shift}.sdc``
+     - constraints of each mode
+     - committed
+   * - ``gisors_cabac/gisors_cabac.upf``, ``gisors_cabac.upf_check.txt``
+     - power intent, and its check on the routed top
+     - committed, ``make upf-check``
+   * - ``gisors_cabac/bump_map.csv``
+     - bump centres for the package
+     - ``make bumps-top``
+   * - ``gisors_cabac/drop/{all_on,north_off}.{VDD,VDD_SW,VSS}.rst``
+     - static drop of each rail and power state
+     - ``make signoff-top``, ``make signoff-top-north-off``
+
+The caveats of the views:
+
+- The tile's Liberty views were each written in a session that read its own
+  corner alone, from the functional constraints without ``set_driving_cell``,
+  and on the extracted parasitics that go with them. The hand-off checks both
+  before it takes the views. They hold the functional mode with ``scan_en``
+  at 0, so the shift paths into and out of the tiles are timed only flat.
+- There is no timing model of the whole block. It is timed from its netlist
+  and parasitics with the tile's views, as sign-off does, or flat with the
+  tile's netlist and parasitics read for each copy, which passes in every mode
+  at SS, TT and FF (top-flat-1). Flat timing has no crosstalk.
+- The block's netlist and parasitics are sign-off's own, extracted from the
+  DEF that it judged. One set of RC rules serves every corner, so the three
+  SPEF files are the same. The tile's SPEF is the flow's final extraction, the
+  one its Liberty views were timed with.
+- The SRAMs have a typical timing view only, which serves the slow, typical
+  and fast corners, and the constraints derate them by 10% instead of 5%.
+- The SRAMs' power is the analysis figure (3 mW for a 256x64, 2 mW for a
+  128x64), so every power and drop figure is an estimate: 17.1 mW for a tile
+  and 154.1 mW for the block at the workload (tile-signoff-4, top-signoff-4).
+  The activity comes from a simulation without cell delays, so glitch power
+  is left out.
+- Both GDS files place the SRAMs without their layout, as the kit's SRAMs are
+  abstracts. The chip's SRAM layouts must be merged in.
+- The DRC deck samples windows. It ran on 219 of the top's 1,092 windows
+  (top-signoff-4) and on another 219 (top-drc-2), and on 36 of the tile's 100
+  windows twice (tile-signoff-4, tile-drc-2). The rest of each die was not
+  checked. Markers in the 15 rules that the kit's own blocks break too are not
+  judged.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and found no open or short, and extracted no device. The tiles
+  were traced to their pins and not inside.
+- The constraints source the sign-off command's ``sdc.tcl``, which picks the
+  register nearest the mean clock arrival as the budgets' reference. Without
+  it, the budgets must be given from the balance point in the clock table.
+  ``gisors_cabac.func_north_off.sdc`` reads ``gisors_cabac.func.sdc`` from its
+  own folder, and ``cfg_clk`` is found by the name of the divider's clock gate.
+- The GDS is the one that the flow wrote. The manifest says whether sign-off
+  read these very bytes. A GDS written again from the same DEF differs in its
+  date.
+
+What was run and what was not
+-----------------------------
+
+On top-route-5 and tile-route-2 the sign-off command ran whole at both
+levels (top-signoff-4, tile-signoff-4), and our own checks ran beside it:
+flat timing in every mode and corner (top-flat-1), the routed targets
+(top-targets-5), the scan flush (top-scan-5) and the power intent check
+(top-upf-5). The design is not signed off, and its open items are listed in
+Gisors-CABAC, section Status.
+
+The bump map has changed since, and the top's sign-off and its north-off run
+on the new map have not finished, so the drop tables above are still empty.
+Capture in scan, the north rail's power-up in simulation, leakage and
+behaviour with the north rail off, current density, crosstalk, DRC on the
+windows outside the samples and LVS with devices were not run.
