@@ -1,0 +1,8 @@
+# Top level with the north row off: the power and drop checks on a workload that never powers the
+# north row up, with the configuration and limits of the top
+include = "signoff/gisors_cabac.toml"
+name = "gisors_cabac-north_off"
+
+[power]
+mode = "func_north_off"
+workload = "+test=workload +north=off"
