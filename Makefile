@@ -409,7 +409,7 @@ build/steps/signoff/%.pass: %
 	@date +%s > $@
 
 SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants
+  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
@@ -513,7 +513,7 @@ upf-plant:
 	grep -q "ERROR u_tile_n3/VDD of PD_AON is on VDD_SW, not VDD" $(UPF_WORK)/plant/upf_check.log
 
 # Each layout check of our own, shown failing on its bad input (the scan flush runs its own in scan-flush)
-plants: flat-timing-plant check-targets-final-plant upf-plant
+plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants
 
 # ---------------------------------------------------------------------------
 # Stage checks and continuous integration

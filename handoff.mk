@@ -112,6 +112,16 @@ $(foreach corner,SS TT FF,$(eval $(call handoff-copy,gisors_cabac/gisors_cabac_$
   $(TOP_SIGNOFF)/parasitics/$(corner).spef,$(TOP_SIGNOFF)/report.json,sign-off extraction,signoff-top,\
   --run $(TOP_SIGNOFF) $(HANDOFF_SKIP) --note 'corner $(corner)')))
 
+# Abstract of the whole block: outline, signal pins, supply pins of the mesh, and blockages
+$(TOP_WORK)/abstract/gisors_cabac.lef: $(TOP_WORK)/final_timing.log flow/gisors_cabac/write_lef.tcl
+	mkdir -p $(@D)
+	ODB=$(TOP_RESULTS)/6_final.odb LEF=$@.tmp $(ROUTER) flow/gisors_cabac/write_lef.tcl
+	mv $@.tmp $@
+
+$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.lef,$(TOP_WORK)/abstract/gisors_cabac.lef,\
+  $(TOP_WORK)/abstract/gisors_cabac.lef,flow/gisors_cabac/write_lef.tcl,handoff,\
+  --note 'supplies enter through the bumps of bump_map.csv; the LEF gives the mesh edges only'))
+
 # Constraints by mode, and the power intent with the result of its check on the routed top
 $(foreach mode,func func_north_off scan_shift,$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.$(mode).sdc,\
   constraints/gisors_cabac.$(mode).sdc,constraints/gisors_cabac.$(mode).sdc,constraints (committed),handoff)))
