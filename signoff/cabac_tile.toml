@@ -1,6 +1,7 @@
 # Tile partition: implementation side of the sign-off configuration
 include = "signoff/cabac_tile.limits.toml"
 design = "designs/cabac_tile.json"
+patience = 4
 
 [files]
 synth = "build/synth/cabac_tile/cabac_tile.v"
