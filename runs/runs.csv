@@ -76,3 +76,5 @@ make-signoff-1,2026-12-21,df98fb0,both,make signoff,60.3,,8.1,,0,,,make signoff 
 ci-5,2026-12-21,b7f4e74,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME: all ten steps passed in 747 s with coverage at both levels and the steps side by side
 tile-drc-2,2026-12-21,26330b8,tile,drc,,,,,0,,,signoff --only drc --seed 2 on tile-route-2: another draw of 36 of the die's 100 windows passes; 18438 markers in rules that stock blocks break too
 top-drc-2,2026-12-21,26330b8,top,drc,,,,,0,,,signoff --only drc --seed 2 on top-route-5: another draw of 219 of the die's 1092 windows passes in 32 min; 250290 markers in 15 rules that stock blocks break too
+top-bumps-1,2026-12-21,1eb9236,top,power and drop,,,,,,,,signoff --only power,ir on top-route-5 with one 50 um bump array (14 VDD / 9 VDD_SW / 22 VSS): drop VDD 1.39% VDD_SW 1.57% VSS 1.73% against 2.1%; was 0.93/1.29/1.44% with 85 bumps on two grids; block 154.1 mW
+top-north-off-1,2026-12-21,1eb9236,top,power and drop,,,,,,,,signoff --only power,ir of the north-off configuration on top-route-5: workload +test=workload +north=off; block 153.2 mW; drop VDD 1.39% VSS 1.72% (VDD_SW 1.57% stands for no real state)
