@@ -13,8 +13,9 @@ Gisors-CABAC interface, and the block's own structure in the Gisors-CABAC
 specification.
 
 The layout figures below come from top-route-5 and tile-route-2 and from the
-runs on them named in each table. The bump map changed after those runs, and
-sign-off is being run again on it, so the drop tables wait for that run.
+runs on them named in each table. The drop figures come from sign-off's power
+and drop checks with the current bump map on the same layout (run records
+top-bumps-1 and top-north-off-1).
 
 Outline and placement
 ---------------------
@@ -345,7 +346,7 @@ supply as on and counts every tile copy at its own run's power. With the
 north row off, the ``VDD_SW`` figure therefore stands for no real state, and
 the VSS figure still carries the north tiles and so reads high.
 
-.. list-table:: Static drop, all tiles on. TO BE FILLED from the final top sign-off run (``make signoff-top``, build/signoff/gisors_cabac)
+.. list-table:: Static drop with all tiles on (top-bumps-1)
    :header-rows: 1
 
    * - rail
@@ -355,25 +356,25 @@ the VSS figure still carries the north tiles and so reads high.
      - limit
      - earlier bump map, top-signoff-4
    * - VDD
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.39% (9.76 mV)
+     - ``u_tile_s0``
+     - 85.7 mW
      - 2.1%
      - 0.93% (6.51 mV) at ``u_tile_s0``, 85.7 mW
    * - ``VDD_SW``
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.57% (11.0 mV)
+     - ``u_tile_n0``
+     - 68.4 mW
      - 2.1%
      - 1.29% (9.03 mV) at ``u_tile_n0``, 68.4 mW
    * - VSS
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.73% (12.1 mV)
+     - ``u_tile_s3``
+     - 154 mW
      - 2.1%
      - 1.44% (10.05 mV) at ``u_tile_s1``, 154 mW
 
-.. list-table:: Static drop, north row off. TO BE FILLED from the north-off top sign-off run (``make signoff-top-north-off``, build/signoff/gisors_cabac_north_off)
+.. list-table:: Static drop with the north row off (top-north-off-1)
    :header-rows: 1
 
    * - rail
@@ -382,9 +383,9 @@ the VSS figure still carries the north tiles and so reads high.
      - rail power (estimate)
      - limit
    * - VDD
-     - to be filled
-     - to be filled
-     - to be filled
+     - 1.39% (9.73 mV)
+     - ``u_tile_s0``
+     - 84.7 mW
      - 2.1%
    * - ``VDD_SW``
      - no real state
@@ -392,9 +393,9 @@ the VSS figure still carries the north tiles and so reads high.
      - no real state
      - 2.1%
    * - VSS
-     - to be filled (high)
-     - to be filled
-     - to be filled
+     - 1.72% (12.1 mV), high
+     - ``u_tile_s3``
+     - 153 mW
      - 2.1%
 
 The earlier figures are from the 85 bumps of the first map, with 81 feed

@@ -16,7 +16,7 @@ SRAM_VIEW_CORNER = "TT"
 
 ITEM = re.compile(r"^(?P<pct>[\d.]+) % \(at most (?P<limit>[\d.]+)\), (?P<mv>[\d.]+) mV at (?P<place>\S+) "
                   r"\((?P<x>-?[\d.]+), (?P<y>-?[\d.]+)\)")
-POWER_ITEM = re.compile(r"^(?P<mw>[\d.]+) mW on the run (?P<workload>\S+), mode (?P<mode>\S+), corner (?P<corner>\S+)")
+POWER_ITEM = re.compile(r"^(?P<mw>[\d.]+) mW on the run (?P<workload>.+?), mode (?P<mode>\S+), corner (?P<corner>\S+)")
 
 
 def check_section(report, name, run):
