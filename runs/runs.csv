@@ -78,3 +78,7 @@ tile-drc-2,2026-12-21,26330b8,tile,drc,,,,,0,,,signoff --only drc --seed 2 on ti
 top-drc-2,2026-12-21,26330b8,top,drc,,,,,0,,,signoff --only drc --seed 2 on top-route-5: another draw of 219 of the die's 1092 windows passes in 32 min; 250290 markers in 15 rules that stock blocks break too
 top-bumps-1,2026-12-21,1eb9236,top,power and drop,,,,,,,,signoff --only power,ir on top-route-5 with one 50 um bump array (14 VDD / 9 VDD_SW / 22 VSS): drop VDD 1.39% VDD_SW 1.57% VSS 1.73% against 2.1%; was 0.93/1.29/1.44% with 85 bumps on two grids; block 154.1 mW
 top-north-off-1,2026-12-21,1eb9236,top,power and drop,,,,,,,,signoff --only power,ir of the north-off configuration on top-route-5: workload +test=workload +north=off; block 153.2 mW; drop VDD 1.39% VSS 1.72% (VDD_SW 1.57% stands for no real state)
+tile-mutants-1,2026-12-21,0649ce6,tile,bench and mutants,,,,,,,,signoff --only bench mutants and coverage (bench_s3_1) with patience 4 and the new checks: 12 runs pass in 4.8 s; mutants 25 of 30 (bar 26) and 19 of 20 as before; lines 98.5% and branches 98.8%; the six survivors change no port
+tile-gatesim-1,2026-12-21,0649ce6,tile,gate-level runs,,,,,,,,signoff --only gatesim (gatesim_s3_1): the twelve runs with the new checks pass on the synthesized and final netlists from every start; 24 of 24
+top-bench-1,2026-12-21,0649ce6,top,bench,,,,,,,,signoff --only bench (bench_top_s3): the twelve runs with the new checks and case ctx_runs pass; 15 of 15 items
+top-north-off-bench-1,2026-12-21,0649ce6,top,bench,,,,,,,,+test=workload +north=off as a run of a scratch copy of the top configuration (bench_north_off_s3): passes in 0.52 s of simulation with tile_ctx_bins_per_cycle 1.0000 and workload_cycles 8333
