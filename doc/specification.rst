@@ -894,17 +894,24 @@ flags a transfer outside the tile's admitted slice.
      - what it shows
    * - workload
      - all tiles bit-exact; bins per cycle in both phases; the same case again
-       with the W channel held off until every substream buffer is full
+       with the W channel held off until every substream buffer is full. With
+       ``+north=off`` (not a listed run) tiles 0 to 3 code the same streams
+       with the north row never requested, which gives the power with the
+       row off
    * - power_cycle
      - north row switched off and on under south slices, north words waiting
        throughout
    * - core_reset
      - core reset mid-slice and mid-burst: bursts complete, the writer goes
        idle, a word and a register read in the first cycle after the reset,
-       then a bit-exact slice
+       then a bit-exact slice; a core reset in the context broadcast with 96
+       words waiting in each south input FIFO, then case ``ctx_runs``, whose
+       first groups after the broadcast use one context back to back
    * - cfg_reset
      - cfg reset mid-slice and after slice_done; the slice and its event
-       survive; cfg and core resets together while a read response waits
+       survive; cfg and core resets together while a read response waits;
+       the register port's ready and valid outputs low in every cycle of the
+       reset
    * - pmu
      - core reset with request and acknowledge high, and with the acknowledge
        still low
@@ -926,6 +933,10 @@ flags a transfer outside the tile's admitted slice.
        70 times
    * - scan, two_slices
      - request forced high in scan mode; two slices back to back
+
+In every run, and in every cycle, ``syn_ready`` and ``cfg_phase`` are low while
+a core reset acts, ``cfg_phase`` toggles outside it, and the fixed AXI4 fields
+(``awsize``, ``awburst``, ``awcache``, ``awprot``) hold their values.
 
 Throughput is measured at the syntax ports. Acceptance runs about 130 words
 ahead of the coder, because that many words wait in the spine and the input
@@ -954,11 +965,18 @@ random.
 
 Mutants. The sign-off command's mutant check draws 30 mutants over all
 modules and 20 in control logic, and the testbench must catch 85% and 70% of
-them. Two survivors of the current draw change only power (the input FIFO's
-regfile write enable held high rewrites a free row, and a north root gate's
-test enable held high runs the clock of a tile held in reset); the power-cycle
-run's checks fail on both. Two more in the bit packer never change its state
-from reset, which induction proves.
+them. At the top the testbench catches 93% and 90%. In the tile it catches 25
+of 30 (83%) and 19 of 20, and five survivors of the draw over all modules can
+not be shown at any port: the input FIFO regfile's read address without its
+reset (the read enable is cleared by the same reset and loads the address
+whenever it rises), a context regfile written on the falling edge (the same
+write half a cycle early, which forwarding covers), the coder's
+``shape_norm`` reset value (carried with its valid low and replaced at the
+first advance), a bit packer slot guard that can be false only when the
+stored 0xFF run is empty, and an extra read of a substream SRAM whose data
+no queue takes. The command's proof did not decide them within its limits,
+which the configuration's ``patience`` did not lengthen. The run record
+tile-mutants-1 gives the case for each.
 
 Layout checks of our own. These cover what the sign-off command does not
 judge, and each fails on a planted bad input.
