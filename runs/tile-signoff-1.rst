@@ -112,3 +112,21 @@ the same five survivors::
 
 Lines and branches are covered at 98.5% and 98.8%, and the control draw of
 the mutants passes at 95% (19 of 20).
+
+Fifth run
+---------
+
+The testbench gained the every-cycle checks and the reset and context
+sequences of tile-mutants-1, and the configuration took ``patience = 4``. The
+layout of tile-route-2 was signed off again on them (``build/signoff/tile_full_s3``,
+``--record``, 16.5 minutes at ``-j 5``). It ends ``SIGNOFF OPEN cabac_tile``
+with 27 checks passing and the same figures as the fourth run: setup +35.0 ps
+at SS, hold +8.4 ps at FF, drop 0.18% against the new share of 0.3%, 15,716
+cells against the new ceiling of 32,000, and the outline goal met at
+8,855.9 um2. The mutant score stays at 25 of 30 (83%), 19 of 20 in control
+logic, with the five survivors of tile-mutants-1::
+
+  PASS  gatesim      24 of 24 items passed, 864 s
+  PASS  drc          3 of 3 items passed, 866 s
+  OPEN  mutants      1 of 2 items passed, 986 s
+  PASS  goals        1 of 1 items passed, 0 s
