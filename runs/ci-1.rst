@@ -90,3 +90,17 @@ seconds::
   ci: ci-targets passed at 4:02
   ci: ci-coverage passed at 0:50
   ci: 10 passed, 0 failed
+
+Header step
+-----------
+
+From commit a9174f7 CI also runs the header write check (``ci-header``). On
+commit edefa65, from a fresh clone with an empty HOME and with a top sign-off
+run taking six cores beside it, all eleven steps passed in 13 minutes 15
+seconds::
+
+  ci: ci-mutants passed at 13:14
+  ci: ci-early passed at 13:15
+  ci: ci-targets passed at 4:28
+  ci: ci-header passed at 0:58
+  ci: 11 passed, 0 failed

@@ -83,3 +83,4 @@ tile-gatesim-1,2026-12-21,0649ce6,tile,gate-level runs,,,,,,,,signoff --only gat
 top-bench-1,2026-12-21,0649ce6,top,bench,,,,,,,,signoff --only bench (bench_top_s3): the twelve runs with the new checks and case ctx_runs pass; 15 of 15 items
 top-north-off-bench-1,2026-12-21,0649ce6,top,bench,,,,,,,,+test=workload +north=off as a run of a scratch copy of the top configuration (bench_north_off_s3): passes in 0.52 s of simulation with tile_ctx_bins_per_cycle 1.0000 and workload_cycles 8333
 tile-signoff-5,2026-12-21,edefa65,tile,sign-off,35.0,,8.4,,0,,20080,SIGNOFF OPEN on tile-route-2 with the bench of tile-mutants-1 and patience 4: 27 checks pass; mutants 83% (25 of 30) open; drop 0.18% of 0.3; 15716 cells of 32000; outline goal 8855.9 of 8856 um2
+ci-6,2026-12-21,edefa65,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME: all eleven steps passed in 795 s beside a top sign-off run; the header write check joins them
