@@ -84,3 +84,6 @@ top-bench-1,2026-12-21,0649ce6,top,bench,,,,,,,,signoff --only bench (bench_top_
 top-north-off-bench-1,2026-12-21,0649ce6,top,bench,,,,,,,,+test=workload +north=off as a run of a scratch copy of the top configuration (bench_north_off_s3): passes in 0.52 s of simulation with tile_ctx_bins_per_cycle 1.0000 and workload_cycles 8333
 tile-signoff-5,2026-12-21,edefa65,tile,sign-off,35.0,,8.4,,0,,20080,SIGNOFF OPEN on tile-route-2 with the bench of tile-mutants-1 and patience 4: 27 checks pass; mutants 83% (25 of 30) open; drop 0.18% of 0.3; 15716 cells of 32000; outline goal 8855.9 of 8856 um2
 ci-6,2026-12-21,edefa65,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME: all eleven steps passed in 795 s beside a top sign-off run; the header write check joins them
+top-signoff-5,2026-12-21,edefa65,top,sign-off,60.3,,8.1,,0,,71516,SIGNOFF OPEN on top-route-5 with one 50 um bump array in 64 min: 28 checks pass; size 45789 of 138000 (92000 planned); drop VDD 1.39% VDD_SW 1.57% VSS 1.73% of 2.1; outline goal 107302 of 107303 um2; levels open (tile OPEN)
+top-targets-6,2026-12-21,edefa65,both,routed targets,,,,,,,,make check-targets-final on top-route-5 and tile-route-2: every target met; bump map 9 x 5 at 50.0 um with 14 VDD 9 VDD_SW 22 VSS and none off its row or the die
+header-1,2026-12-21,a9174f7,top,header write,,,,,,,,make header-latency: the twelve bench runs with a monitor in the top; 21 slices; header AW at most 2 cycles after the last active tile's done; a 1-cycle limit fails the header run

@@ -207,3 +207,51 @@ layout, with no marker in a judged rule on another 219 windows (run
 top-drc-2). The tile's layout passed a second draw of 36 windows as well
 (tile-drc-2).
 
+
+Fifth run: one bump array
+-------------------------
+
+With the bumps on one 50 um array (top-bumps-1), the corrected limits and the
+testbench of tile-mutants-1, the layout of top-route-5 was signed off again
+(``build/signoff/top_full_s3``, ``--record``, 64 minutes at ``-j 6``). It ends
+``SIGNOFF OPEN gisors_cabac`` with 28 checks passing and the level check open
+on the tile's OPEN::
+
+  PASS  size         2 of 2 items passed, 51 s
+          cells: 45789 cells (at most 1.38e+05), buffers and ties aside; 92000 planned
+  PASS  ir           3 of 3 items passed, 1880 s
+          drop/VDD 1.3937 % (at most 2.1), drop/VDD_SW 1.5711 %, drop/VSS 1.7281 %
+  PASS  mutants      2 of 2 items passed, 3572 s
+  PASS  drc          3 of 3 items passed, 3814 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run
+     - fifth run
+   * - size check
+     - 45,789 against 42,000 (open)
+     - 45,789 against 138,000 (pass)
+   * - drop VDD / ``VDD_SW`` / VSS
+     - 0.93% / 1.29% / 1.44% of 2.0%
+     - 1.39% / 1.57% / 1.73% of 2.1%
+   * - bumps VDD / ``VDD_SW`` / VSS
+     - 27 / 18 / 40
+     - 14 / 9 / 22
+   * - setup at SS / hold at FF
+     - +60.3 ps / +8.1 ps
+     - +60.3 ps / +8.1 ps
+   * - mutants, all and control
+     - 93.3% and 90%
+     - passed (set aside and redrawn: 20)
+   * - open
+     - size, levels
+     - levels
+
+The size check reads the locked ``cells`` value (92,000) as the planned count
+and allows 1.5 times it, while the limits file calls 92,000 a ceiling of twice
+the estimate. The count stays under both. The levels check read the tile's
+fourth run, which ends OPEN like its fifth.
