@@ -65,8 +65,10 @@ face up.
      - bumps on the M9 straps (see Bumps and drop below)
 
 Signals use M1 to M7, and M7 also carries power straps. The mesh takes M8 and
-M9. The pin positions are in the GDS as labels on the pins. We hand over no
-LEF or DEF of the whole block yet.
+M9. The pin positions are in the block's LEF (``gisors_cabac.lef``), which
+blocks every layer where the block uses it, and in the GDS as labels. The LEF
+gives the supplies only as the mesh's edges on M8, because they enter through
+the bumps of the bump map.
 
 Clocks
 ------
@@ -434,6 +436,9 @@ manifest too.
    * - ``gisors_cabac/gisors_cabac.gds``
      - the block's layout with the eight tiles merged
      - ``make finish-top``
+   * - ``gisors_cabac/gisors_cabac.lef``
+     - the block's abstract: outline, pins and blockages
+     - ``make handoff``
    * - ``gisors_cabac/gisors_cabac.v``
      - the block's routed netlist
      - ``make signoff-top``
@@ -498,14 +503,14 @@ What was run and what was not
 -----------------------------
 
 On top-route-5 and tile-route-2 the sign-off command ran whole at both
-levels (top-signoff-4, tile-signoff-4), and our own checks ran beside it:
-flat timing in every mode and corner (top-flat-1), the routed targets
-(top-targets-5), the scan flush (top-scan-5) and the power intent check
+levels with the current bump map (top-signoff-5, tile-signoff-5), and its
+power and drop checks ran again with the north row off (top-north-off-1). Our
+own checks ran beside them: flat timing in every mode and corner (top-flat-1),
+the routed targets with the bump map (top-targets-6), the scan flush
+(top-scan-5), the header write (header-1) and the power intent check
 (top-upf-5). The design is not signed off, and its open items are listed in
 Gisors-CABAC, section Status.
 
-The bump map has changed since, and the top's sign-off and its north-off run
-on the new map have not finished, so the drop tables above are still empty.
 Capture in scan, the north rail's power-up in simulation, leakage and
 behaviour with the north rail off, current density, crosstalk, DRC on the
 windows outside the samples and LVS with devices were not run.
