@@ -483,7 +483,7 @@ The caveats of the views:
 - Both GDS files place the SRAMs without their layout, as the kit's SRAMs are
   abstracts. The chip's SRAM layouts must be merged in.
 - The DRC deck samples windows. It ran on 219 of the top's 1,092 windows
-  (top-signoff-4) and on another 219 (top-drc-2), and on 36 of the tile's 100
+  (top-signoff-4) and on two more draws of 219 (top-drc-2, top-drc-3), and on 36 of the tile's 100
   windows twice (tile-signoff-4, tile-drc-2). The rest of each die was not
   checked. Markers in the 15 rules that the kit's own blocks break too are not
   judged.

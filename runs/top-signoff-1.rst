@@ -256,7 +256,7 @@ and allows 1.5 times it, while the limits file calls 92,000 a ceiling of twice
 the estimate. The count stays under both. The levels check read the tile's
 fourth run, which ends OPEN like its fifth.
 
-A third draw (``--seed 3``, ``build/signoff/top_drc_seed3``, 71 minutes at
+A third draw (``--seed 3``, ``build/signoff/top_drc_seed3``, 68 minutes at
 ``-j 4`` beside a fresh-clone ``make signoff``) passed on the same layout with no
 marker in a judged rule (run top-drc-3). Three draws of 219 windows each cover
 at most 657 of the die's 1,092 windows, fewer where they overlap.
