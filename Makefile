@@ -12,7 +12,8 @@ include tools/tools.mk
 # the inputs that it last ran on, and is dated at the epoch while they match, or when a change was last seen.
 # Stamps are checked when make reads this file, and again once the stages before them have run.
 # A stamp written for the first time takes the files as they are: results already in build/ count as
-# current.
+# current. So does a stamp that first saw some inputs missing, once they exist: in a fresh build another
+# step of the same make wrote them and its result, and the stage must not run again.
 STAMPS = build/stamps
 
 # The listing is compared first, so that unchanged files are not read again
@@ -24,7 +25,7 @@ STAMP_SH = \
     seen=$$(listing "$$@"); \
     [ -f "$$stamp" ] && [ "$$seen" = "$$(cat "$$stamp.seen" 2>/dev/null)" ] && return; \
     mkdir -p "$${stamp%/*}"; \
-    if [ ! -f "$$stamp" ]; then \
+    if [ ! -f "$$stamp" ] || grep -q '^missing ' "$$stamp"; then \
       sums "$$@" > "$$stamp.$$$$" && touch -d @0 "$$stamp.$$$$" && mv "$$stamp.$$$$" "$$stamp"; \
     elif [ "$$(sums "$$@")" = "$$(cat "$$stamp")" ]; then \
       [ "$$(stat -c %Y "$$stamp")" = 0 ] || touch -d @0 "$$stamp"; \
