@@ -88,4 +88,4 @@ top-signoff-5,2026-12-21,edefa65,top,sign-off,60.3,,8.1,,0,,71516,SIGNOFF OPEN o
 top-targets-6,2026-12-21,edefa65,both,routed targets,,,,,,,,make check-targets-final on top-route-5 and tile-route-2: every target met; bump map 9 x 5 at 50.0 um with 14 VDD 9 VDD_SW 22 VSS and none off its row or the die
 header-1,2026-12-21,a9174f7,top,header write,,,,,,,,make header-latency: the twelve bench runs with a monitor in the top; 21 slices; header AW at most 2 cycles after the last active tile's done; a 1-cycle limit fails the header run
 top-drc-3,2026-12-21,d8ee37c,top,drc,,,,,0,,,signoff --only drc --seed 3 on top-route-5: a third draw of 219 of the die's 1092 windows passes in 68 min beside make signoff; 247291 markers in 15 rules that stock blocks break too
-make-signoff-2,2026-12-21,d8ee37c,both,make signoff,24.5,,8.0,,0,,,stopped: every step through upf-check passed (tile OPEN on mutants; top OPEN on levels; north-off drop PARTIAL pass) in 106 min; the hand-off's stamps then ran the tile's sign-off again; stamps fixed in e97967c
+make-signoff-2,2026-12-21,d8ee37c,both,make signoff,60.3,,8.1,,0,,,stopped: every step through upf-check passed (tile OPEN on mutants; top OPEN on levels; north-off drop PARTIAL pass) in 106 min; the hand-off's stamps then ran the tile's sign-off again; stamps fixed in e97967c
