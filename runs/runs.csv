@@ -89,3 +89,4 @@ top-targets-6,2026-12-21,edefa65,both,routed targets,,,,,,,,make check-targets-f
 header-1,2026-12-21,a9174f7,top,header write,,,,,,,,make header-latency: the twelve bench runs with a monitor in the top; 21 slices; header AW at most 2 cycles after the last active tile's done; a 1-cycle limit fails the header run
 top-drc-3,2026-12-21,d8ee37c,top,drc,,,,,0,,,signoff --only drc --seed 3 on top-route-5: a third draw of 219 of the die's 1092 windows passes in 68 min beside make signoff; 247291 markers in 15 rules that stock blocks break too
 make-signoff-2,2026-12-21,d8ee37c,both,make signoff,60.3,,8.1,,0,,,stopped: every step through upf-check passed (tile OPEN on mutants; top OPEN on levels; north-off drop PARTIAL pass) in 106 min; the hand-off's stamps then ran the tile's sign-off again; stamps fixed in e97967c
+make-signoff-3,2026-12-21,e97967c,both,make signoff,60.3,,8.1,,0,,232156,release 1.0 (tag v1.0): make signoff in a fresh clone at nine sign-off cores: all 14 steps passed in 88 min; tile OPEN on mutants (25 of 30); top OPEN on levels; north-off drop passes; hand-off built with its manifest
