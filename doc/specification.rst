@@ -34,7 +34,7 @@ Levels and sizes
 
 The sizing parameter is ``BYPASS_LANES`` in ``cabac_pkg``, the bypass bins coded
 per cycle. The first synthesis of the tile gave 11,589, 11,659, 11,874 and
-12,050 cells at 2, 4, 6 and 8 lanes (runs tile-synth-1 and tile-lanes-*), so the
+12,050 cells at 2, 4, 6 and 8 lanes (runs tile-synth-1 and ``tile-lanes-*``), so the
 lane count moves the tile by only 4%. We set it to 8, the largest value, and
 the tile stays well under the first plan. Synthesis for sign-off keeps every
 register and inserts clock gates, which gives 15,716 cells at 8 lanes
