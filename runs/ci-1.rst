@@ -104,3 +104,10 @@ seconds::
   ci: ci-targets passed at 4:28
   ci: ci-header passed at 0:58
   ci: 11 passed, 0 failed
+
+After the release
+-----------------
+
+On commit a36f266, after the stamp fix of e97967c and the release records, a
+fresh clone with an empty HOME passed all eleven steps in 13 minutes 54
+seconds, alone on the machine (run ci-7).

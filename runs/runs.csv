@@ -90,3 +90,4 @@ header-1,2026-12-21,a9174f7,top,header write,,,,,,,,make header-latency: the twe
 top-drc-3,2026-12-21,d8ee37c,top,drc,,,,,0,,,signoff --only drc --seed 3 on top-route-5: a third draw of 219 of the die's 1092 windows passes in 68 min beside make signoff; 247291 markers in 15 rules that stock blocks break too
 make-signoff-2,2026-12-21,d8ee37c,both,make signoff,60.3,,8.1,,0,,,stopped: every step through upf-check passed (tile OPEN on mutants; top OPEN on levels; north-off drop PARTIAL pass) in 106 min; the hand-off's stamps then ran the tile's sign-off again; stamps fixed in e97967c
 make-signoff-3,2026-12-21,e97967c,both,make signoff,60.3,,8.1,,0,,232156,release 1.0 (tag v1.0): make signoff in a fresh clone at nine sign-off cores: all 14 steps passed in 88 min; tile OPEN on mutants (25 of 30); top OPEN on levels; north-off drop passes; hand-off built with its manifest
+ci-7,2026-12-21,a36f266,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME after the release: all eleven steps passed in 834 s with the stamp fix of e97967c
