@@ -34,3 +34,6 @@ SIM_TOP = --top
 SIM_LIBRARY = -v
 SIM_NO_TIMING = +nospecify
 export SIM_FILES SIM_TOP SIM_LIBRARY SIM_NO_TIMING
+
+# Proofs of the tile's surviving mutants: sequential equivalence from reset, and from zeros by the open tools
+MUTANT_PROOF = FLOW_HOME=$(FLOW_HOME) python3 $(TOOLS_DIR)/mutant_proof.py --threads $(EQUIV_THREADS)
