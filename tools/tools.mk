@@ -16,7 +16,7 @@ EQUIV_THREADS ?= 4
 EQUIVALENCE = python3 $(TOOLS_DIR)/equivalence.py --threads $(EQUIV_THREADS)
 
 # Place and route: the OpenROAD flow scripts, run by the router
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 ROUTER_EXE := $(shell command -v laypnr)
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(FLOW_THREADS)
 
@@ -37,3 +37,7 @@ export SIM_FILES SIM_TOP SIM_LIBRARY SIM_NO_TIMING
 
 # Proofs of the tile's surviving mutants: sequential equivalence from reset, and from zeros by the open tools
 MUTANT_PROOF = FLOW_HOME=$(FLOW_HOME) python3 $(TOOLS_DIR)/mutant_proof.py --threads $(EQUIV_THREADS)
+
+# The router's options for the post-route ECO (flow/common/eco.tcl): repair only the hold ends that miss the
+# margin, since it otherwise pads those that meet it, and move no placed cell
+export ROUTER_ECO_ARGS = -hold_missed_only -skip_cell_moves
