@@ -122,9 +122,56 @@ $(eval $(call handoff-copy,gisors_cabac/gisors_cabac.lef,$(TOP_WORK)/abstract/gi
   $(TOP_WORK)/abstract/gisors_cabac.lef,flow/gisors_cabac/write_lef.tcl,handoff,\
   --note 'supplies enter through the bumps of bump_map.csv; the LEF gives the mesh edges only'))
 
-# Constraints by mode, and the power intent with the result of its check on the routed top
-$(foreach mode,func func_north_off scan_shift,$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.$(mode).sdc,\
-  constraints/gisors_cabac.$(mode).sdc,constraints/gisors_cabac.$(mode).sdc,constraints (committed),handoff)))
+# Constraints by mode, with each port budget's reference pin written out from the hand-off netlist and
+# parasitics, so that they read without the sign-off command
+TOP_MODES = func func_north_off scan_shift
+HANDOFF_SDC = $(TOP_WORK)/handoff_sdc
+HANDOFF_SDC_VIEWS = $(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
+  $(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) $(filter %.lib,$(TILE_VIEWS))
+
+$(HANDOFF_SDC)/gisors_cabac.%.sdc: constraints/gisors_cabac.%.sdc flow/gisors_cabac/handoff_sdc.tcl $(HANDOFF_SDC_VIEWS)
+	mkdir -p $(@D)
+	NETLIST=$(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
+	  SPEF_$(corner)=$(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) TILE_VIEWS=$(HANDOFF)/cabac_tile \
+	  MODE=$* SDC_DIR=constraints OUT_DIR=$(@D) RUN=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER) -log $(@D)/$*.log flow/gisors_cabac/handoff_sdc.tcl > /dev/null
+
+$(foreach mode,$(TOP_MODES),$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.$(mode).sdc,\
+  $(HANDOFF_SDC)/gisors_cabac.$(mode).sdc,$(HANDOFF_SDC)/gisors_cabac.$(mode).sdc,flow/gisors_cabac/handoff_sdc.tcl,\
+  handoff,--note 'reference pins from the hand-off netlist and parasitics')))
+
+# Port timing of the hand-off views alone, at SS, TT and FF in each mode, against the sign-off run and the
+# committed SDCs. The sessions run in the timer that sign-off uses, OpenSTA, since the router's read output
+# hold 23 ps away from sign-off's on the same path (tools/README.rst). Each takes about three minutes.
+HANDOFF_PORT_SESSIONS = $(foreach kind,handoff committed,$(foreach mode,$(TOP_MODES),$(foreach corner,ss tt ff,\
+  $(HANDOFF_SDC)/ports_$(kind)_$(mode)_$(corner).txt)))
+
+$(HANDOFF_SDC)/ports_%.txt: $(foreach mode,$(TOP_MODES),$(HANDOFF)/gisors_cabac/gisors_cabac.$(mode).sdc) \
+  flow/gisors_cabac/handoff_sdc_check.tcl
+	set -- $$(echo $* | sed -e 's/_\(ss\|tt\|ff\)$$/ \1/' -e 's/^\(handoff\|committed\)_/\1 /'); \
+	kind=$$1; mode=$$2; corner=$$3; sdc=$(HANDOFF)/gisors_cabac/gisors_cabac.$$mode.sdc; \
+	if [ $$kind = committed ]; then sdc=constraints/gisors_cabac.$$mode.sdc; fi; \
+	NETLIST=$(HANDOFF)/gisors_cabac/gisors_cabac.v SPEF=$(HANDOFF)/gisors_cabac/gisors_cabac_$$(echo $$corner | tr a-z A-Z).spef \
+	  TILE_LIB=$(HANDOFF)/cabac_tile/cabac_tile_$$corner.lib SDC=$$sdc MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	  $(STA) flow/gisors_cabac/handoff_sdc_check.tcl > $(HANDOFF_SDC)/check_$*.log 2>&1 || { tail $(HANDOFF_SDC)/check_$*.log; exit 1; }
+	grep '^handoff timing' $(HANDOFF_SDC)/check_$*.log > $@
+
+# A single reference pin for all three corners, as the hand-off SDCs hold, against sign-off's own pin for
+# each corner moved port slack by up to 3.0 ps (SS) on the top of the first check's run, so this is the
+# tolerance. Both are near the mean arrival, and the pessimism that the clock tree removes differs.
+HANDOFF_PORT_TOLERANCE = 5
+STA = sta -exit -no_init
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(foreach mode,$(TOP_MODES),$(HANDOFF)/gisors_cabac/gisors_cabac.$(mode).sdc)
+	rm -f $(HANDOFF_PORT_SESSIONS)
+	$(MAKE) --no-print-directory -j 6 $(HANDOFF_PORT_SESSIONS)
+	cat $(filter $(HANDOFF_SDC)/ports_handoff_%,$(HANDOFF_PORT_SESSIONS)) > $(HANDOFF_SDC)/ports_handoff.txt
+	cat $(filter $(HANDOFF_SDC)/ports_committed_%,$(HANDOFF_PORT_SESSIONS)) > $(HANDOFF_SDC)/ports_committed.txt
+	python3 scripts/handoff_ports.py $(HANDOFF_SDC)/ports_handoff.txt --committed $(HANDOFF_SDC)/ports_committed.txt \
+	  --run $(TOP_SIGNOFF) --tolerance-ps $(HANDOFF_PORT_TOLERANCE) > $(HANDOFF_SDC)/ports.txt; status=$$?; \
+	  cat $(HANDOFF_SDC)/ports.txt; exit $$status
+
 $(eval $(call handoff-copy,gisors_cabac/gisors_cabac.upf,upf/gisors_cabac.upf,upf/gisors_cabac.upf,upf (committed),handoff))
 
 HANDOFF_FILES += $(HANDOFF)/gisors_cabac/gisors_cabac.upf_check.txt
@@ -238,3 +285,14 @@ handoff-plants: $(TOP_SIGNOFF)/report.json $(TILE_ABSTRACT)/cabac_tile.lef $(HAN
 	echo plant > $(HANDOFF_PLANT)/handoff/orphan.txt
 	$(HANDOFF_MANIFEST) write $(HANDOFF_PLANT)/handoff/orphan.txt --handoff $(HANDOFF_PLANT)/handoff \
 	  $(call expect-fail,manifest-record,has no record of its origin)
+
+# hand-off port timing: a hand-off session 10 ps off the committed SDC's and sign-off's
+	printf 'handoff timing func ff input_setup 300.0 input_hold 10.0 output_setup 300.0 output_hold 20.0\n' \
+	  > $(HANDOFF_PLANT)/ports_committed.txt
+	printf 'handoff timing func ff input_setup 300.0 input_hold 10.0 output_setup 300.0 output_hold 30.0\n' \
+	  > $(HANDOFF_PLANT)/ports_handoff.txt
+	mkdir -p $(HANDOFF_PLANT)/ports_run
+	printf '{"checks": {"slack": {"items": [{"name": "output_setup/func/FF", "text": "0.3 ns"}, %s]}}}\n' \
+	  '{"name": "output_hold/func/FF", "text": "0.02 ns"}' > $(HANDOFF_PLANT)/ports_run/report.json
+	python3 scripts/handoff_ports.py $(HANDOFF_PLANT)/ports_handoff.txt --committed $(HANDOFF_PLANT)/ports_committed.txt \
+	  --run $(HANDOFF_PLANT)/ports_run --tolerance-ps $(HANDOFF_PORT_TOLERANCE) $(call expect-fail,handoff-ports,differs from sign-off)
