@@ -66,9 +66,15 @@ TILE_SYNTH = build/synth/cabac_tile
 TILE_NETLIST = $(TILE_SYNTH)/cabac_tile.v
 TILE_WORK = $(abspath build/cabac_tile)
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cabac_tile/base
-TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl) \
+TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl scan_order.tcl pre_cts.tcl \
+  post_cts.tcl post_grt.tcl) \
   $(wildcard flow/cabac_tile/*) constraints/cabac_tile.func.sdc
-TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform's don't-use list bars every cell with xp in its name, which takes the kit's hold buffers
+# HB1xp67 to HB4xp67 away and leaves hold repair to plain buffers. The list is therefore written out from
+# the libraries with the hold buffers left off it.
+XP_CELLS := $(shell zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib.gz | \
+  sed -n 's/^ *cell (\(.*xp.*\)_ASAP7_75t_R).*/\1/p' | grep -v '^HB' | sort -u)
+TILE_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
 # The flow also goes by the dates of its hooks, which would redo stages that the stamps found current. Every
 # input that the flow watches is stamped and clears the results when it changes, so the flow is told that
 # they are old (-o). Its makefile writes some files as side effects, so it runs one job at a time and stops
@@ -81,7 +87,7 @@ TILE_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/cabac_tile.func.s
 TILE_ABSTRACT = $(TILE_WORK)/abstract
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile abstract-tile equiv-tile equiv-tile-placed equiv-tile-cts \
-  route-global-tile route-tile finish-tile
+  route-global-tile route-tile eco-tile finish-tile
 
 synth-tile: $(TILE_NETLIST)
 
@@ -150,13 +156,36 @@ route-tile: $(TILE_RESULTS)/5_route.odb
 $(TILE_RESULTS)/5_route.odb: $(TILE_WORK)/grt_timing.log
 	$(TILE_FLOW) route
 
+# Post-route ECO: setup and hold repaired on extracted parasitics, with new and resized cells placed and
+# routed in place. The route stage's own database is kept as 5_route_unrepaired.odb, every run of this stage
+# starts from it, and the result takes the place of 5_route.odb, from which the flow's finish stage goes on.
+eco-tile: $(TILE_WORK)/eco.log
+
+include flow/common/eco.mk
+TILE_ECO_INPUTS = $(TILE_WORK)/stamps/eco.sha256
+$(eval $(call stage-inputs,$(TILE_ECO_INPUTS),flow/common/eco.tcl flow/common/eco.mk))
+
+$(TILE_WORK)/eco.log: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_INPUTS)
+	if [ ! -f $(TILE_RESULTS)/5_route_unrepaired.odb ] || [ $(TILE_RESULTS)/5_route.odb -nt $@ ]; then \
+	  cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_unrepaired.odb; \
+	fi
+	ODB=$(TILE_RESULTS)/5_route_unrepaired.odb OUT_ODB=$(TILE_RESULTS)/5_4_eco.odb REPORT=$(TILE_WORK)/eco_changes.txt \
+	  SDC=$(abspath flow/cabac_tile/flow.sdc) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M6 DONT_USE="$(TILE_DONT_USE)" \
+	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER) -log $@.tmp flow/common/eco.tcl
+	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_route.odb
+	grep '^#' $(TILE_WORK)/eco_changes.txt
+	mv $@.tmp $@
+	touch $@
+	@$(call consumed,$(TILE_ECO_INPUTS))
+
 # Final database, DEF and GDS, copied where sign-off reads them, and timing on extracted parasitics
 finish-tile: $(TILE_WORK)/final_timing.log
 
 TILE_FINISH_INPUTS = $(TILE_WORK)/stamps/finish.sha256
 $(eval $(call stage-inputs,$(TILE_FINISH_INPUTS),flow/common/final_rc.tcl))
 
-$(TILE_WORK)/final_timing.log: $(TILE_RESULTS)/5_route.odb $(TILE_FINISH_INPUTS)
+$(TILE_WORK)/final_timing.log: $(TILE_WORK)/eco.log $(TILE_FINISH_INPUTS)
 	$(TILE_FLOW) finish
 	mkdir -p $(TILE_WORK)/final
 	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final/cabac_tile.def
@@ -218,7 +247,8 @@ TOP_NETLIST = $(TOP_SYNTH)/gisors_cabac.v
 TOP_SDC = $(abspath constraints/gisors_cabac.func.sdc)
 TOP_FLOW_SDC = $(abspath flow/gisors_cabac/flow.sdc)
 TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
-  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl set_rc.tcl final_rc.tcl) $(TOP_SDC) $(TOP_FLOW_SDC)
+  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) $(TOP_SDC) \
+  $(TOP_FLOW_SDC)
 # As for the tile, the watched hooks and the tile's views are old to the flow
 TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) DONT_USE_CELLS="$(TILE_DONT_USE)" \
@@ -229,7 +259,8 @@ TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) W
 TOP_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) BLOCK_MASTER=cabac_tile EXTRA_LIBS_SLOW=$(TILE_ABSTRACT)/cabac_tile_ss.lib \
   EXTRA_LIBS_FAST=$(TILE_ABSTRACT)/cabac_tile_ff.lib $(ROUTER)
 
-.PHONY: synth-top synth-top-units top-standin floorplan-top bumps-top place-top cts-top route-global-top route-top finish-top \
+.PHONY: synth-top synth-top-units top-standin floorplan-top bumps-top place-top cts-top route-global-top route-top eco-top \
+  finish-top \
   flat-clock-top sram-views check-targets
 
 synth-top: $(TOP_NETLIST)
@@ -327,13 +358,34 @@ route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/grt_timing.log
 	$(TOP_FLOW) route
 
+# Post-route ECO, as in the tile, with the tiles' views at each corner
+eco-top: $(TOP_WORK)/eco.log
+
+TOP_ECO_INPUTS = $(TOP_WORK)/stamps/eco.sha256
+$(eval $(call stage-inputs,$(TOP_ECO_INPUTS),flow/common/eco.tcl flow/common/eco.mk))
+
+$(TOP_WORK)/eco.log: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS)
+	if [ ! -f $(TOP_RESULTS)/5_route_unrepaired.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $@ ]; then \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb; \
+	fi
+	ODB=$(TOP_RESULTS)/5_route_unrepaired.odb OUT_ODB=$(TOP_RESULTS)/5_4_eco.odb REPORT=$(TOP_WORK)/eco_changes.txt \
+	  SDC=$(TOP_FLOW_SDC) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M7 DONT_USE="$(TILE_DONT_USE)" \
+	  EXTRA_LIBS_SLOW=$(TILE_ABSTRACT)/cabac_tile_ss.lib EXTRA_LIBS_FAST=$(TILE_ABSTRACT)/cabac_tile_ff.lib \
+	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER) -log $@.tmp flow/common/eco.tcl
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	grep '^#' $(TOP_WORK)/eco_changes.txt
+	mv $@.tmp $@
+	touch $@
+	@$(call consumed,$(TOP_ECO_INPUTS))
+
 # Final database, DEF and GDS with the tiles merged, copied where sign-off reads them
 finish-top: $(TOP_WORK)/final_timing.log
 
 TOP_FINISH_INPUTS = $(TOP_WORK)/stamps/finish.sha256
 $(eval $(call stage-inputs,$(TOP_FINISH_INPUTS),$(TILE_WORK)/final/cabac_tile.gds,$(TILE_WORK)/final_timing.log))
 
-$(TOP_WORK)/final_timing.log: $(TOP_RESULTS)/5_route.odb $(TOP_FINISH_INPUTS)
+$(TOP_WORK)/final_timing.log: $(TOP_WORK)/eco.log $(TOP_FINISH_INPUTS)
 	$(TOP_FLOW) finish
 	mkdir -p $(TOP_WORK)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final/gisors_cabac.def
@@ -373,6 +425,27 @@ check-targets: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 	  --config flow/gisors_cabac/config.mk
 	$(MAKE) -C tests/targets test
 
+# Hold-repair cells of the routed layouts, by the endpoint that each serves, with the mode and corner that
+# binds it, at SS, TT and FF in every mode
+HOLD_CLASSES = build/hold_classes
+
+.PHONY: hold-classes
+hold-classes: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log $(SRAM_LIBS)
+	rm -rf $(HOLD_CLASSES) && mkdir -p $(HOLD_CLASSES)/tile $(HOLD_CLASSES)/top
+	for mode in func scan_shift; do for corner in ss tt ff; do \
+	  ODB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=constraints/cabac_tile.$$mode.sdc \
+	    CORNER=$$corner SRAM_VIEWS=$(abspath build/views) OUT=$(HOLD_CLASSES)/tile/$${mode}_$$corner.csv \
+	    $(ROUTER) -log $(HOLD_CLASSES)/tile/$${mode}_$$corner.log flow/common/hold_cells.tcl > /dev/null || exit 1; \
+	done; done
+	for mode in func func_north_off scan_shift; do for corner in ss tt ff; do \
+	  ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=constraints/gisors_cabac.$$mode.sdc \
+	    CORNER=$$corner SRAM_VIEWS=$(abspath build/views) EXTRA_LIBS=$(TILE_ABSTRACT)/cabac_tile_$$corner.lib \
+	    OUT=$(HOLD_CLASSES)/top/$${mode}_$$corner.csv \
+	    $(ROUTER) -log $(HOLD_CLASSES)/top/$${mode}_$$corner.log flow/common/hold_cells.tcl > /dev/null || exit 1; \
+	done; done
+	python3 scripts/hold_classes.py $(HOLD_CLASSES)/tile/*.csv --level tile --rst $(HOLD_CLASSES)/tile.rst
+	python3 scripts/hold_classes.py $(HOLD_CLASSES)/top/*.csv --level top --rst $(HOLD_CLASSES)/top.rst
+
 # Hand-off views
 include handoff.mk
 
@@ -410,7 +483,7 @@ build/steps/signoff/%.pass: %
 	@date +%s > $@
 
 SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff
+  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants

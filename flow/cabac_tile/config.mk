@@ -43,4 +43,4 @@ export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(FLOW_TILE)/flow.sdc
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L

@@ -21,10 +21,18 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SET_RC_TCL = $(FLOW_COMMON)/set_rc.tcl
 
 # Placement and repair
-export HOLD_SLACK_MARGIN = 10
+# The kit's hold buffers are the smallest buffers, which port buffering would take, so it is given a plain one
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+# Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_grt.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains are ordered by clock arrival after the tree (scan_order.tcl)
+export SCAN_ORDER_CLOCKS = core_clk
+export SCAN_ORDER_WINDOW = 64
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/final_rc.tcl

@@ -28,17 +28,32 @@ proc ungated_leaf {net} {
   return 0
 }
 
-# An SRAM clock pin gets a buffer of its own, placed beside the pin and fed from the net that feeds the leaf
-# buffer. It then arrives with the leaf's flops, and the long wire to the pin loads no flop's leaf net.
-proc hang_on_branch {pin leaf x y} {
-  set block [ord::get_db_block]
-  set branch $leaf
-  foreach iterm [$leaf getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    foreach input [[$iterm getInst] getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set branch [$input getNet] }
+# The net below the tree's root buffer, found by walking up from a leaf through the tree's buffers
+proc trunk_net {leaf} {
+  set net $leaf
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    if {$driver eq ""} { return $net }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || [llength [$input getBTerms]]} { return $net }
+    set net $input
   }
+  return $net
+}
+
+# An SRAM clock pin gets a buffer of its own, placed beside the pin and fed from the trunk, the net below the
+# root buffer. The SRAM views ask for 50 ps of hold on every input, so the SRAMs are clocked ahead of the
+# flops that drive their pins, about one buffer level early. A read has over 800 ps of setup slack at SS,
+# which the earlier clock only adds to, and the pins' setup from their registers loses what hold gains.
+proc hang_on_trunk {pin leaf x y} {
+  set block [ord::get_db_block]
+  set trunk [trunk_net $leaf]
   set name "sram_clock_[incr ::sram_clock_buffers]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -46,10 +61,11 @@ proc hang_on_branch {pin leaf x y} {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect $branch }
+    if {[$iterm isInputSignal]} { $iterm connect $trunk }
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
   $pin connect $net
+  return [$trunk getName]
 }
 
 set ::sram_clock_buffers 0
@@ -69,6 +85,7 @@ puts "post_cts: [llength $sinks] flops on [llength [lsearch -all [dict values $l
 
 # Each SRAM clock pin is fed beside the leaf net of the nearest flop, one pin to a leaf
 set taken {}
+set trunks {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst pin_name old_net
   set iterm [$inst findITerm $pin_name]
@@ -90,10 +107,10 @@ foreach entry $::sram_clock_pins {
     puts "post_cts: no leaf net for [$inst getName]/$pin_name, left on $old_net"
   } else {
     lappend taken $best
-    hang_on_branch $iterm [$block findNet $best] $x $y
+    lappend trunks [hang_on_trunk $iterm [$block findNet $best] $x $y]
   }
 }
-puts "post_cts: [llength $::sram_clock_pins] SRAM clock pins on leaf nets [join $taken]"
+puts "post_cts: [llength $::sram_clock_pins] SRAM clock pins on [lsort -unique $trunks], beside the leaf nets [join $taken]"
 
 global_connect
 detailed_placement
@@ -104,6 +121,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+source $::env(FLOW_COMMON)/scan_order.tcl
+
+# Setup only. Hold is repaired on extracted parasitics after routing (eco.tcl), since placement parasitics
+# make the tree slower than it will be, and not evenly so.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

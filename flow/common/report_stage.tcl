@@ -65,8 +65,10 @@ if {[info exists ::env(BLOCK_MASTER)]} {
 
 # Clock tree figures
 if {$::clock_tree_built} {
-  # Insertion delay and spread over the flops alone, as the port budgets count them
+  # Insertion delay and spread over the flops alone, as the port budgets count them. The SRAMs' read clocks
+  # count as register clocks here, and they are clocked early on purpose (post_cts.tcl), so they are left out.
   dict for {corner pins} [::clock_arrival::sinks core_clk] {
+    set pins [dict filter $pins script {pin time} { expr {![string match fake* [get_property [get_property $pin instance] ref_name]]} }]
     set times [lsort -real [dict values $pins]]
     set mean [::clock_arrival::mean $pins]
     puts [format "%s flop insertion min %.1f mean %.1f max %.1f spread %.1f over %d flops" $corner \

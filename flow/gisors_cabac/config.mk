@@ -2,7 +2,7 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(FLOW_DIR)/../..)
-FLOW_COMMON := $(abspath $(FLOW_DIR)/../common)
+export FLOW_COMMON := $(abspath $(FLOW_DIR)/../common)
 export PROJECT_ROOT := $(ROOT)
 
 export DESIGN_NAME = gisors_cabac
@@ -57,6 +57,10 @@ export PLACE_DENSITY ?= 0.40
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_grt.tcl
+
 # Routing: M8 and M9 carry the power mesh only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -67,9 +71,13 @@ export IO_PLACER_V = M5 M7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cabac_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cabac_tile_ff.lib
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+
+# Scan chains are ordered by clock arrival after the tree, as in the tile
+export SCAN_ORDER_CLOCKS = core_clk cfg_clk
+export SCAN_ORDER_WINDOW = 64
 
 # Clock wires on M5, as in the tile
 export SET_RC_TCL = $(FLOW_COMMON)/set_rc.tcl

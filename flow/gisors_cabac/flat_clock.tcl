@@ -18,7 +18,10 @@ foreach tile $tiles {
 }
 
 # Register clock arrival, split between the top's own flops and each tile's
+# The tiles' SRAM read clocks count as register clocks here. They are clocked early on purpose, so they are
+# left out of the flops' figures.
 set arrivals [lindex [dict values [::clock_arrival::sinks core_clk]] 0]
+set arrivals [dict filter $arrivals script {pin time} { expr {![string match fake* [get_property [get_property $pin instance] ref_name]]} }]
 set groups {}
 dict for {pin time} $arrivals {
   set name [get_full_name $pin]

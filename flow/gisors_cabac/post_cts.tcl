@@ -17,6 +17,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 
-repair_timing_helper
+source $::env(FLOW_COMMON)/scan_order.tcl
+
+# Setup only. Hold is repaired on extracted parasitics after routing (eco.tcl), since placement parasitics
+# make the tree slower than it will be, and not evenly so.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
