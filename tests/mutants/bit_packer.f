@@ -1,0 +1,2 @@
+rtl/cabac_pkg.sv
+rtl/tile_bit_packer.sv

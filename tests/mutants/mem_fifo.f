@@ -1,0 +1,2 @@
+rtl/mem_fifo_128x64.sv
+rtl/sim/fakeregfile_128x64.sv
