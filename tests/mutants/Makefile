@@ -48,9 +48,9 @@ proof-packer_inputs:
 # Mutant 0 of the draw, which the testbench catches, must fail with a trace
 plant:
 	mkdir -p $(OUT)
-	! $(PROOF) --name plant --patch tests/mutants/patches/plant.patch --top coder_masked \
-	  --files tests/mutants/coder_masked.f --srams boxes --out $(OUT)/plant > $(OUT)/plant.txt
-	cat $(OUT)/plant.txt
+	$(PROOF) --name plant --patch tests/mutants/patches/plant.patch --top coder_masked \
+	  --files tests/mutants/coder_masked.f --srams boxes --out $(OUT)/plant > $(OUT)/plant.txt; \
+	  status=$$?; cat $(OUT)/plant.txt; test $$status -ne 0
 	grep -q "mode reset: exit 1 .*NOT-EQUIVALENT" $(OUT)/plant.txt
 	grep -q "from zeros: exit 1 .*NOT-EQUIVALENT" $(OUT)/plant.txt
 	test -s $(OUT)/plant/proof/reset.vcd
