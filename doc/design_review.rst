@@ -143,7 +143,9 @@ Findings on the landed design
 -----------------------------
 
 A reading of the first routed design, against the requirements and the
-specification, found three more faults.
+specification, found three more faults (F1 to F3). A reading of release 1.0's
+records, with one fresh-clone ``make signoff`` of it, found six more (G1 to
+G6), which set the work of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +187,60 @@ specification, found three more faults.
        those that one can show, and more time for the command's own proofs.
        Design and draw unchanged.
      - tile sign-off mutant check; run record tile-mutants-1
+   * - G1
+     - The five tile survivors were said to show at no port on a reading
+       alone. Each survivor's proof in the sign-off command runs under a CPU
+       limit of 20 s and its set-aside analysis under 14 s, with ``patience``
+       at 1 and at 4 alike, and PDR was still adding clauses on 20, 27 and 29
+       when stopped.
+     - medium
+     - A proof of our own for each survivor, from reset and from zeros, with
+       no assumption on the inputs, at the smallest boundary that holds every
+       path to a port, and a planted mutation that must fail. Two mutant runs
+       at ``patience`` 1 and 4 keep the command lines.
+     - ``make -C tests/mutants all plant``; run record mutant-proofs-1
+   * - G2
+     - About 29,700 of the 232,156 cells as placed were hold cells. The
+       don't-use list barred the kit's hold buffers, the SRAMs were clocked
+       after their pin registers against a 50 ps hold time, and repair ran on
+       estimates of the tree that read it slower than routed, with a 10 ps
+       margin, and padded ends that met it.
+     - medium
+     - Each class fixed at its cause: hold buffers admitted, SRAMs clocked
+       from the trunk, chains ordered by clock arrival, hold repaired once
+       after routing on extracted parasitics, only where it misses the margin.
+       Shift paths keep their repair and ``scan_en`` stays free in the flow.
+     - run records hold-classes-1 and route-1.1; the release 1.1 record
+   * - G3
+     - The flow had no post-route ECO stage.
+     - medium
+     - ``make eco-tile`` and ``make eco-top`` on the routed database, run by
+       ``make signoff``, reporting every cell added or resized.
+     - the release 1.1 record
+   * - G4
+     - The hand-off SDCs sourced the sign-off command's helper from its install
+       path, and a single number for the balance point would be about 160 ps
+       off at FF.
+     - medium
+     - Each hand-off SDC has the helper's reference pin written out, found on
+       the hand-off netlist and parasitics with all three corners loaded.
+     - ``make handoff-sdc-check``: the hand-off views alone, in OpenSTA, at
+       SS, TT and FF in every mode, against sign-off's port slack
+   * - G5
+     - Shift-path repair could have been taken for waste and hold checked at
+       FF alone.
+     - high
+     - Shift paths keep their repair, and setup and hold are held at SS, TT and
+       FF in every mode, flat too.
+     - release 1.1 sign-off at both levels; flat timing
+   * - G6
+     - A hold margin from the flat-versus-block difference alone (0.4 ps) would
+       have left the tile short, since the repair stage loses slack to
+       sign-off.
+     - medium
+     - The ECO's margin is 8 ps: the tile's input paths lost 4.7 ps from that
+       stage to sign-off at a margin of 5 ps, plus the 0.4 ps.
+     - route-1.1 (runs D, E and F) and the release's sign-off hold
 
 Changes to the plan after the review
 ------------------------------------

@@ -808,13 +808,28 @@ Clock tree
 
 The tile's tree is built by the flow's clock tree stage from LVT buffers
 (BUFx4, BUFx8 and BUFx12), with clock wires estimated on M5. The tree builder
-would put the SRAMs on a macro tree of their own, clocked well ahead of the
-flops, so their clock pins are taken off the clock net before the tree is
-built. Afterwards each SRAM clock pin gets a buffer of its own, fed from the
-branch above the leaf net of the nearest flop, and so arrives with the flops
-around it. Timing is then repaired at SS and FF with a hold margin of 10 ps,
-after the constraints are read again with the tree built, and the port budgets
-then count from the tree's mean arrival.
+would put the SRAMs on a macro tree of their own, so their clock pins are taken
+off the clock net before the tree is built. Afterwards each SRAM clock pin gets
+a BUFx12 of its own beside the pin, fed from the trunk below the root buffer,
+so the SRAMs are clocked about 85 ps ahead of the flops at SS (about 50 ps at
+FF). The SRAM views ask for 50 ps of hold on every input, which their pin
+registers then meet without delay cells, and a read has over 800 ps of setup
+slack. The skew and insertion figures count the flops alone, as the neighbours
+that are balanced to the spine see them.
+
+Timing is repaired for setup only after the tree and on global routes, after
+the constraints are read again with the tree built, so that the port budgets
+count from the tree's mean arrival. Placement's estimate of the tree and global
+route's are both slower than the routed tree, and not evenly so (the top's mean
+arrival at FF reads 266.7 ps and 302.1 ps against 244.4 ps routed), so hold
+waits for the post-route ECO stage. That stage reads the routed layout's
+extracted parasitics, repairs setup and then hold to a margin of 8 ps, only at
+ends that miss it, with the kit's hold buffers (HB1xp67 to HB4xp67), places the
+new cells in gaps without moving any other, routes the changed nets again and
+lists every cell that it added or resized. The margin covers the 4.7 ps that
+the tile's input paths lost between this stage, which times both corners in
+one session, and sign-off, which times each alone, and the 0.4 ps by which flat
+timing reads hold worse than the tile alone (runs route-1.1).
 
 The tile's abstract is written from its clock tree stage into
 ``build/cabac_tile/abstract``: a LEF and one Liberty view for each corner. Each
@@ -851,7 +866,12 @@ only QN, so chains invert), with SE on ``scan_en``. Clock gates added by
 synthesis get ``scan_en`` on their test enable as well. After the first global
 placement the flops are cut into four vertical stripes. Each chain runs up one
 half of its stripe and down the other, so it starts at ``scan_in[k]`` and ends at
-``scan_out[k]`` on the bottom edge. A synchronizer's first stage is never the
+``scan_out[k]`` on the bottom edge. Once the tree is built, each chain's run of
+flops is cut into windows of 64 consecutive flops, and in each window the leaf
+nets are taken from the latest clock to the earliest, each leaf's flops in
+their order by place. A shift path on one leaf has about 25 ps of hold slack at
+FF, and one into an earlier leaf has more, so only the joints between windows
+can still need a delay cell. A synchronizer's first stage is never the
 last flop of a chain. The tile's four chains hold 981 flops each, and all four
 invert. The top swaps its own flops the same way and stitches 16 chains
 through them and the tiles' chains, with a clamp on each north tile's
