@@ -446,8 +446,9 @@ manifest too.
      - the block's parasitics at each corner
      - ``make signoff-top``
    * - ``gisors_cabac/gisors_cabac.{func,func_north_off,scan_shift}.sdc``
-     - constraints of each mode
-     - committed
+     - constraints of each mode, with the port budgets' reference pins written
+       out, so that they read in any timer without the sign-off command
+     - ``make handoff``
    * - ``gisors_cabac/gisors_cabac.upf``, ``gisors_cabac.upf_check.txt``
      - power intent, and its check on the routed top
      - committed, ``make upf-check``
@@ -490,11 +491,18 @@ The caveats of the views:
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and found no open or short, and extracted no device. The tiles
   were traced to their pins and not inside.
-- The constraints source the sign-off command's ``sdc.tcl``, which picks the
-  register nearest the mean clock arrival as the budgets' reference. Without
-  it, the budgets must be given from the balance point in the clock table.
-  ``gisors_cabac.func_north_off.sdc`` reads ``gisors_cabac.func.sdc`` from its
-  own folder, and ``cfg_clk`` is found by the name of the divider's clock gate.
+- The hand-off SDCs stand alone. The committed constraints count each port
+  budget from the register nearest the mean clock arrival, found by a helper of
+  the sign-off command. In the hand-off SDCs that register's clock pin is
+  written out, found on the hand-off netlist and parasitics with SS, TT and FF
+  loaded together, so one pin serves every corner, and
+  ``gisors_cabac.func_north_off.sdc`` holds the functional SDC in place of
+  reading it. Sign-off picks the nearest register at each corner apart, so its
+  port slack can differ from a session with the hand-off SDC by a few ps. The
+  hand-off check (``make handoff-sdc-check``) times the hand-off views alone in
+  OpenSTA, in every mode at SS, TT and FF, and holds their port slack to
+  sign-off's and to the committed SDCs' within 5 ps. ``cfg_clk`` is found by
+  the name of the divider's clock gate.
 - The GDS is the one that the flow wrote. The manifest says whether sign-off
   read these very bytes. A GDS written again from the same DEF differs in its
   date.

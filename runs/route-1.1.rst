@@ -6,7 +6,10 @@ Release 1.0 carried 3,000 hold cells in each tile and 5,697 at the top
 each judged by the hold cells that it placed, by the flow's own timing of the
 routed layout and, from run D on, by sign-off's slack check (``signoff run
 --only slack``). All runs are of the same RTL and constraints as release 1.0,
-with the flow at eight threads.
+with the flow at eight threads. Runs A to E ran on uncommitted changes to the
+flow of commit a029595 (``a029595+`` in the run table). Run F ran on the flow
+of commit 74c8657, and the release's fresh clone of that commit rebuilt the
+same layouts, cell for cell.
 
 Runs
 ----

@@ -91,3 +91,18 @@ top-drc-3,2026-12-21,d8ee37c,top,drc,,,,,0,,,signoff --only drc --seed 3 on top-
 make-signoff-2,2026-12-21,d8ee37c,both,make signoff,60.3,,8.1,,0,,,stopped: every step through upf-check passed (tile OPEN on mutants; top OPEN on levels; north-off drop PARTIAL pass) in 106 min; the hand-off's stamps then ran the tile's sign-off again; stamps fixed in e97967c
 make-signoff-3,2026-12-21,e97967c,both,make signoff,60.3,,8.1,,0,,232156,release 1.0 (tag v1.0): make signoff in a fresh clone at nine sign-off cores: all 14 steps passed in 88 min; tile OPEN on mutants (25 of 30); top OPEN on levels; north-off drop passes; hand-off built with its manifest
 ci-7,2026-12-21,a36f266,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME after the release: all eleven steps passed in 834 s with the stamp fix of e97967c
+tile-rebuild-1,2026-12-21,a029595,tile,detailed route,27.4,0.0,8.5,0,0,,41236,release 1.0 rebuilt on a fresh machine at eight threads: the figures of tile-route-1; 3000 hold cells (250.1 um2) classed in hold-classes-1
+top-rebuild-1,2026-12-21,a029595,top,detailed route,26.0,0.0,8.1,0,0,,161923,release 1.0 rebuilt: the figures of top-route-5; 5697 hold cells (465.5 um2) classed in hold-classes-1
+tile-mutants-p1,2026-12-21,a029595,tile,mutants,,,,,,,,signoff --only mutants with a scratch configuration at patience 1: 25 of 30 and 19 of 20 in 309 s; proof and set-aside limits 20 s and 14 s as at patience 4 (mutant-proofs-1)
+tile-mutants-p4,2026-12-21,a029595,tile,mutants,,,,,,,,signoff --only mutants with the committed patience 4: 25 of 30 and 19 of 20 in 311 s; the same limits and survivors (mutant-proofs-1)
+tile-route-3,2026-12-21,a029595+,tile,detailed route,122.4,0.0,4.9,0,0,,41053,run A of route-1.1: hold buffers admitted; margin 4 ps; SRAM clocks from the trunk through a BUFx4: 1563 hold cells (94.0 um2); ports buffered with HB1xp67
+tile-route-4,2026-12-21,a029595+,tile,detailed route,88.4,0.0,8.5,0,0,,39959,run B: SRAM clock buffer BUFx12; chains ordered by clock arrival; BUFx2 port buffers; ECO at 2 ps: 577 hold cells (34.1 um2); wire 93308 um
+top-route-6,2026-12-21,a029595+,top,detailed route,57.1,0.0,9.2,0,0,,159012,run B: 2893 hold cells (179.0 um2); 1732 of them from global route's repair and 1619 on input paths
+top-route-7,2026-12-21,a029595+,top,detailed route,32.5,0.0,8.6,0,0,,157537,run C: setup only at the tree and on global routes; the ECO padded ends that met its margin: 2055 cells for 457 ends; 2110 hold cells
+tile-route-5,2026-12-21,a029595+,tile,detailed route,104.7,0.0,2.1,0,0,,,run D: hold in the ECO alone on ends that miss 2 ps: 62 hold cells; signoff slack: hold -1.3 ps at FF on 7 input paths
+top-route-8,2026-12-21,a029595+,top,detailed route,10.8,0.0,2.2,0,0,,156789,run D: 584 hold cells; signoff slack: hold -0.07 ps on one shift path into a cfg_clk register
+tile-route-6,2026-12-21,a029595+,tile,detailed route,104.7,0.0,5.1,0,0,,39394,run E: ECO margin 5 ps: 100 hold cells; signoff slack passes: setup +114.9 ps hold +0.43 ps
+top-route-9,2026-12-21,a029595+,top,detailed route,35.9,0.0,4.9,0,0,,156443,run E: 709 hold cells; signoff slack passes: setup +39.7 ps hold +4.2 ps
+tile-route-7,2026-12-21,74c8657,tile,detailed route,104.7,0.0,8.1,0,0,,39519,run F: ECO margin 8 ps: 185 hold cells (11.1 um2); signoff slack: setup +114.9 ps hold +3.1 ps
+top-route-10,2026-12-21,74c8657,top,detailed route,75.0,0.0,8.0,0,0,,156355,run F: 724 hold cells (47.6 um2); signoff slack: setup +102.5 ps hold +6.1 ps
+mutant-proofs-1,2026-12-21,74c8657,tile,own proofs,,,,,,,,tests/mutants: 20 and 27 proved from reset and from zeros with the lemma packer_inputs; 5 9 and 29 undecided from reset in 1800 s; the planted mutant fails with a trace
