@@ -69,12 +69,16 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/cabac_tile/base
 TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl scan_order.tcl pre_cts.tcl \
   post_cts.tcl post_grt.tcl) \
   $(wildcard flow/cabac_tile/*) constraints/cabac_tile.func.sdc
-# The platform's don't-use list bars every cell with xp in its name, which takes the kit's hold buffers
-# HB1xp67 to HB4xp67 away and leaves hold repair to plain buffers. The list is therefore written out from
-# the libraries with the hold buffers left off it.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform's don't-use list bars every cell with xp in its name, the kit's hold buffers HB1xp67 to
+# HB4xp67 among them, which left hold repair to plain buffers. The post-route ECO, which alone repairs hold,
+# takes the list written out from the libraries with the hold buffers left off. The stages before it keep
+# the platform's list: with the hold buffers usable there, sizing took HB1xp67 for 76 of the tile's 95
+# output buffers, and the top's wires from the north tiles to their clamps then reached 328 ps of slew at
+# SS, against the limit of 250 ps.
 XP_CELLS := $(shell zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib.gz | \
   sed -n 's/^ *cell (\(.*xp.*\)_ASAP7_75t_R).*/\1/p' | grep -v '^HB' | sort -u)
-TILE_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+ECO_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
 # The flow also goes by the dates of its hooks, which would redo stages that the stamps found current. Every
 # input that the flow watches is stamped and clears the results when it changes, so the flow is told that
 # they are old (-o). Its makefile writes some files as side effects, so it runs one job at a time and stops
@@ -170,7 +174,7 @@ $(TILE_WORK)/eco.log: $(TILE_RESULTS)/5_route.odb $(TILE_ECO_INPUTS)
 	  cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_unrepaired.odb; \
 	fi
 	ODB=$(TILE_RESULTS)/5_route_unrepaired.odb OUT_ODB=$(TILE_RESULTS)/5_4_eco.odb REPORT=$(TILE_WORK)/eco_changes.txt \
-	  SDC=$(abspath flow/cabac_tile/flow.sdc) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M6 DONT_USE="$(TILE_DONT_USE)" \
+	  SDC=$(abspath flow/cabac_tile/flow.sdc) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M6 DONT_USE="$(ECO_DONT_USE)" \
 	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_HOME=$(FLOW_HOME) \
 	  $(ROUTER) -log $@.tmp flow/common/eco.tcl
 	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_route.odb
@@ -369,7 +373,7 @@ $(TOP_WORK)/eco.log: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS)
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb; \
 	fi
 	ODB=$(TOP_RESULTS)/5_route_unrepaired.odb OUT_ODB=$(TOP_RESULTS)/5_4_eco.odb REPORT=$(TOP_WORK)/eco_changes.txt \
-	  SDC=$(TOP_FLOW_SDC) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M7 DONT_USE="$(TILE_DONT_USE)" \
+	  SDC=$(TOP_FLOW_SDC) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M7 DONT_USE="$(ECO_DONT_USE)" \
 	  EXTRA_LIBS_SLOW=$(TILE_ABSTRACT)/cabac_tile_ss.lib EXTRA_LIBS_FAST=$(TILE_ABSTRACT)/cabac_tile_ff.lib \
 	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_HOME=$(FLOW_HOME) \
 	  $(ROUTER) -log $@.tmp flow/common/eco.tcl

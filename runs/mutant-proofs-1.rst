@@ -112,10 +112,13 @@ The differences of 5 and 9 from zeros are at their boundaries, whose inputs are
 free there. For mutant 5 the regfile boundary lets a read and a write of one
 row meet in a cycle, where the model reads unknown bits, which are free and
 independent in the two designs, and read data takes them three cycles later.
-The FIFO around it never reads the row that it writes, so this difference does
-not reach a tile port by that path. No trace has been carried to the tile's
-ports, so no test is owed. Mutant 9's trace, in frame 13 of a miter with 2.2
-million gates, was not read.
+By a reading of its pointers, not by a proof, the FIFO around the regfile
+never reads the row that it writes, so this difference would not reach a tile
+port that way. A zero-start miter of the whole ``tile_syntax_fifo`` with both
+models, 9,285 registers after merging, ended undecided at its limit of
+1,200 s, with no difference in 12 frames. No trace has been carried to the
+tile's ports, so no test is owed. Mutant 9's trace, in frame 13 of a miter of
+2.2 million gates, was not read.
 
 Earlier boundaries that did not decide, kept for the record: mutant 20 on the
 whole tile (reset, undecided at 843 s of 900) and on the coder with the packer

@@ -21,8 +21,6 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SET_RC_TCL = $(FLOW_COMMON)/set_rc.tcl
 
 # Placement and repair
-# The kit's hold buffers are the smallest buffers, which port buffering would take, so it is given a plain one
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 # Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_grt.tcl

@@ -67,6 +67,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] $master
 }
 
+# Port buffers keep their size. The kit's hold buffers are usable here, and a port buffer sized down to one
+# could not drive the wire outside the block.
+foreach port [concat [all_inputs] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match BUF* [get_property $cell ref_name]]} { set_dont_touch $cell }
+  }
+}
+
 # Repair, with the routed wires of untouched nets kept
 remove_fillers
 global_route -start_incremental

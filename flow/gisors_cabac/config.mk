@@ -73,7 +73,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/cabac_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cabac_tile_ff.lib
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 
 # Scan chains are ordered by clock arrival after the tree, as in the tile
 export SCAN_ORDER_CLOCKS = core_clk cfg_clk
