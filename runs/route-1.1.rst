@@ -2,14 +2,15 @@ Hold repair of release 1.1
 ==========================
 
 Release 1.0 carried 3,000 hold cells in each tile and 5,697 at the top
-(hold-classes-1). The causes found there were fixed in six runs of both levels,
+(hold-classes-1). The causes found there were fixed in seven runs of both levels,
 each judged by the hold cells that it placed, by the flow's own timing of the
 routed layout and, from run D on, by sign-off's slack check (``signoff run
---only slack``). All runs are of the same RTL and constraints as release 1.0,
+--only slack``). Run F went through a whole sign-off run, which found the fault
+that run G fixes. All runs are of the same RTL and constraints as release 1.0,
 with the flow at eight threads. Runs A to E ran on uncommitted changes to the
 flow of commit a029595 (``a029595+`` in the run table). Run F ran on the flow
-of commit 74c8657, and the release's fresh clone of that commit rebuilt the
-same layouts, cell for cell.
+of commit 74c8657, whose fresh clone rebuilt the same layouts cell for cell,
+and run G on commit 2230a42.
 
 Runs
 ----
@@ -58,8 +59,18 @@ Runs
        path), top +4.2 ps; setup +114.9 ps and +39.7 ps
    * - F (tile-route-7, top-route-10)
      - ECO margin 8 ps
-     - see below
-     - see below
+     - 185
+     - 724
+     - sign-off slack: tile setup +114.9 ps and hold +3.1 ps, top +102.5 ps
+       and +6.1 ps. The release run of its commit (make-signoff-5) then failed the
+       top's electrical check: 40 pins over the 250 ps slew limit at SS, the
+       worst 328 ps, on the wires from the north tiles' outputs to their
+       clamps. Sizing had put ``HB1xp67`` on 76 of the tile's 95 output ports.
+   * - G (tile-route-8, top-route-11)
+     - the kit's hold buffers usable in the ECO alone, which keeps the port
+       buffers' size
+     - see the release record
+     - see the release record
      - the release's layouts
 
 The margin. The ECO stage times both corners in one session of the router,

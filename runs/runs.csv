@@ -106,3 +106,5 @@ top-route-9,2026-12-21,a029595+,top,detailed route,35.9,0.0,4.9,0,0,,156443,run 
 tile-route-7,2026-12-21,74c8657,tile,detailed route,104.7,0.0,8.1,0,0,,39519,run F: ECO margin 8 ps: 185 hold cells (11.1 um2); signoff slack: setup +114.9 ps hold +3.1 ps
 top-route-10,2026-12-21,74c8657,top,detailed route,75.0,0.0,8.0,0,0,,156355,run F: 724 hold cells (47.6 um2); signoff slack: setup +102.5 ps hold +6.1 ps
 mutant-proofs-1,2026-12-21,74c8657,tile,own proofs,,,,,,,,tests/mutants: 20 and 27 proved from reset and from zeros with the lemma packer_inputs; 5 9 and 29 undecided from reset in 1800 s; the planted mutant fails with a trace
+make-signoff-4,2026-12-21,74c8657,both,make signoff,,,,,,,,stopped in the tile sign-off: runs/signoff.csv still held the figures of release 1.0, so the record check would have failed at both levels; the figures were recorded in 970166e
+make-signoff-5,2026-12-21,e704cb4,both,make signoff,,,,,,,,stopped: release run at nine sign-off cores; tile SIGNOFF OPEN on mutants with 27 checks passing (record too); the top's electrical check failed: 40 pins over 250 ps of slew at SS (worst 328 ps) on the north tiles' output wires to their clamps; HB1xp67 on 76 of the tile's 95 output ports; fixed in 2230a42
