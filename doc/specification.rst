@@ -846,8 +846,10 @@ starts, with no overflow and timing met on the routing estimate, and the tile
 routes with no overflow (91% in the tightest area) and no router violations.
 Antenna repair finds nothing, because ASAP7 has no antenna rules. Filler cells
 fill every row, and the GDS is merged from the router's DEF with the SRAMs left
-empty. On extracted parasitics the routed tile has +27.4 ps of setup slack at
-SS and +8.5 ps of hold slack at FF (run tile-route-2).
+empty. The post-route ECO stage then adds 197 hold cells and routes their
+nets. On the flow's own extraction the routed tile has +45.8 ps of setup slack
+at SS and +8.1 ps of hold slack at FF, and at sign-off +52.8 ps and +4.7 ps
+(run tile-route-8).
 
 The top's tree reaches its own flops and the eight tiles' ``clk`` pins from
 the ``core_clk`` port. The tree builder counts each tile's insertion from its
@@ -986,17 +988,18 @@ random.
 Mutants. The sign-off command's mutant check draws 30 mutants over all
 modules and 20 in control logic, and the testbench must catch 85% and 70% of
 them. At the top the testbench catches 93% and 90%. In the tile it catches 25
-of 30 (83%) and 19 of 20, and five survivors of the draw over all modules can
-not be shown at any port: the input FIFO regfile's read address without its
-reset (the read enable is cleared by the same reset and loads the address
-whenever it rises), a context regfile written on the falling edge (the same
-write half a cycle early, which forwarding covers), the coder's
-``shape_norm`` reset value (carried with its valid low and replaced at the
-first advance), a bit packer slot guard that can be false only when the
-stored 0xFF run is empty, and an extra read of a substream SRAM whose data
-no queue takes. The command's proof did not decide them within its limits,
-which the configuration's ``patience`` did not lengthen. The run record
-tile-mutants-1 gives the case for each.
+of 30 (83%) and 19 of 20. Of the five survivors of the draw over all modules,
+our own proofs (``tests/mutants``) show that two change no tile port for any
+inputs, from reset and from a start with every register at zero: the coder's
+``shape_norm`` reset value, which travels with its valid low into words that
+the bit packer ignores, and the bit packer's slot-4 guard for ``run_base``. The
+other three stay unproved: the input FIFO regfile's read address without its
+reset, context regfile 0 written on the falling edge, and an extra read of
+substream SRAM 1. Their proofs carry the SRAM models and were undecided within
+1,800 s from reset, and from zeros the first two found a difference at their
+boundary, whose inputs are free there, and no trace has been carried to a tile
+port. The command's own proofs run under CPU limits of 20 s and 14 s whatever
+the configuration's ``patience``. Run record mutant-proofs-1 gives each verdict.
 
 Layout checks of our own. These cover what the sign-off command does not
 judge, and each fails on a planted bad input.
