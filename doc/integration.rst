@@ -91,35 +91,25 @@ budgets then hold as written.
      - FF
      - run
    * - mean arrival at the spine's registers (balance point)
-     - 438.8
-     - 329.4
-     - 267.0
-     - top-signoff-4
+     - 439.9
+     - 329.9
+     - 266.7
+     - make-signoff-6
    * - all flops of both levels, flat
-     - 392.4 to 453.4
-     - 296.4 to 341.7
-     - 241.0 to 278.3
-     - top-flat-1
-   * - skew across both levels, flat
-     - 61.0
-     - 45.3
-     - 37.3
-     - top-flat-1
+     - 401.7 to 438.1
+     - not timed
+     - 238.1 to 267.1
+     - make-signoff-6
+   * - skew across both levels, flat (flops)
+     - 36.5
+     - not timed
+     - 28.9
+     - make-signoff-6
    * - ``cfg_clk`` flops, flat
-     - 430.8 to 436.0
-     - 322.0 to 326.7
-     - 259.7 to 264.4
-     - top-flat-1
-   * - insertion inside a tile, from its pin
-     - at most 199.5
-     -
-     -
-     - top-targets-5
-   * - skew inside a tile
-     - 33.9
-     -
-     -
-     - top-targets-5
+     - 417.6 to 431.0
+     - not timed
+     - 247.3 to 258.8
+     - make-signoff-6
 
 The limits are 600 ps of insertion, 710 ps through the ``cfg_clk`` divider and
 100 ps of skew across the hierarchy (see the specification, section Clocks and
@@ -194,9 +184,8 @@ constraints of each mode are in the hand-off.
 In scan shift (``core_clk`` at 10 ns) every port gets 5 ns outside. The
 ``pmu_pwr_ack`` input is timed as a synchronous input on ``core_clk``, so the
 PMU must launch it from ``core_clk`` or bring it into that domain first. The
-worst setup slack of the top in sign-off is +60.3 ps at SS, on the path from
-a north tile's last scan flop to ``scan_out[14]``, and the worst hold slack
-+8.1 ps at FF (top-signoff-4).
+worst setup slack of the top in sign-off is +46.3 ps at SS and the worst hold
+slack +5.5 ps at FF (make-signoff-6).
 
 Resets
 ------
@@ -339,7 +328,8 @@ comment lines. The current map holds 14 VDD, 9 ``VDD_SW`` and 22 VSS bumps.
 
 The requirements allow 3% of static drop at 1.25 times the workload's power,
 which is 2.4% at the workload's power. The top's share is 2.1% and the tile's
-0.3%, and the two add. The tile's own drop is 0.18% (tile-signoff-4).
+0.3%, and the two add. The tile's own drop is 0.26% on VDD and 0.27% on VSS
+(make-signoff-6).
 
 Every drop figure below is an estimate, because each tile counts at its own
 run's 17.1 mW, of which 12.0 mW is the SRAM power of the analysis (3 mW for
@@ -469,7 +459,8 @@ The caveats of the views:
 - There is no timing model of the whole block. It is timed from its netlist
   and parasitics with the tile's views, as sign-off does, or flat with the
   tile's netlist and parasitics read for each copy, which passes in every mode
-  at SS, TT and FF (top-flat-1). Flat timing has no crosstalk.
+  at SS, TT and FF (make-signoff-6: +8.1 ps of setup, +5.5 ps of hold). Flat
+  timing has no crosstalk.
 - The block's netlist and parasitics are sign-off's own, extracted from the
   DEF that it judged. One set of RC rules serves every corner, so the three
   SPEF files are the same. The tile's SPEF is the flow's final extraction, the
@@ -478,14 +469,15 @@ The caveats of the views:
   and fast corners, and the constraints derate them by 10% instead of 5%.
 - The SRAMs' power is the analysis figure (3 mW for a 256x64, 2 mW for a
   128x64), so every power and drop figure is an estimate: 17.1 mW for a tile
-  and 154.1 mW for the block at the workload (tile-signoff-4, top-signoff-4).
+  and 153.6 mW for the block at the workload (make-signoff-6).
   The activity comes from a simulation without cell delays, so glitch power
   is left out.
 - Both GDS files place the SRAMs without their layout, as the kit's SRAMs are
   abstracts. The chip's SRAM layouts must be merged in.
-- The DRC deck samples windows. It ran on 219 of the top's 1,092 windows
-  (top-signoff-4) and on two more draws of 219 (top-drc-2, top-drc-3), and on 36 of the tile's 100
-  windows twice (tile-signoff-4, tile-drc-2). The rest of each die was not
+- The DRC deck samples windows. On release 1.1 it ran on 219 of the top's
+  1,092 windows and 36 of the tile's 100 (make-signoff-6). Other draws passed
+  on release 1.0's layouts (top-drc-2, top-drc-3, tile-drc-2), which differ
+  from 1.1's in their hold cells. The rest of each die was not
   checked. Markers in the 15 rules that the kit's own blocks break too are not
   judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
@@ -510,14 +502,16 @@ The caveats of the views:
 What was run and what was not
 -----------------------------
 
-On top-route-5 and tile-route-2 the sign-off command ran whole at both
-levels with the current bump map (top-signoff-5, tile-signoff-5), and its
-power and drop checks ran again with the north row off (top-north-off-1). Our
-own checks ran beside them: flat timing in every mode and corner (top-flat-1),
-the routed targets with the bump map (top-targets-6), the scan flush
-(top-scan-5), the header write (header-1) and the power intent check
-(top-upf-5). The design is not signed off, and its open items are listed in
-Gisors-CABAC, section Status.
+Release 1.1 was built and judged by one ``make signoff`` in a fresh clone of
+commit 0673643 (make-signoff-6): the sign-off command ran whole at both levels
+with the current bump map, and its power and drop checks ran again with the
+north row off. Our own checks ran beside them: flat timing in every mode and
+corner, the routed targets with the bump map, the scan flush, the header write,
+the power intent check and the hand-off SDC check, which misses in the scan
+shift mode (Gisors-CABAC, section Status). The tiles' SRAMs are clocked about
+85 ps ahead of the flops at SS on purpose, so the skew figures count the flops.
+The design is not signed off, and its open items are listed in Gisors-CABAC,
+section Status.
 
 Capture in scan, the north rail's power-up in simulation, leakage and
 behaviour with the north rail off, current density, crosstalk, DRC on the

@@ -108,3 +108,8 @@ top-route-10,2026-12-21,74c8657,top,detailed route,75.0,0.0,8.0,0,0,,156355,run 
 mutant-proofs-1,2026-12-21,74c8657,tile,own proofs,,,,,,,,tests/mutants: 20 and 27 proved from reset and from zeros with the lemma packer_inputs; 5 9 and 29 undecided from reset in 1800 s; the planted mutant fails with a trace
 make-signoff-4,2026-12-21,74c8657,both,make signoff,,,,,,,,stopped in the tile sign-off: runs/signoff.csv still held the figures of release 1.0, so the record check would have failed at both levels; the figures were recorded in 970166e
 make-signoff-5,2026-12-21,e704cb4,both,make signoff,,,,,,,,stopped: release run at nine sign-off cores; tile SIGNOFF OPEN on mutants with 27 checks passing (record too); the top's electrical check failed: 40 pins over 250 ps of slew at SS (worst 328 ps) on the north tiles' output wires to their clamps; HB1xp67 on 76 of the tile's 95 output ports; fixed in 2230a42
+ci-8,2026-12-21,74c8657,both,ci,,,,,,,,make ci from an empty build folder in a fresh clone with an empty HOME beside a make signoff: all eleven steps passed in 1121 s
+tile-route-8,2026-12-21,2230a42,tile,detailed route,45.8,0.0,8.1,0,0,2760.5,39480,run G of route-1.1: the kit's hold buffers in the ECO alone; 208 hold cells (12.8 um2); sign-off setup +52.8 ps hold +4.7 ps (tile_record_2)
+top-route-11,2026-12-21,2230a42,top,detailed route,13.6,0.0,8.1,0,0,9635.4,157097,run G: 1070 hold cells (74.1 um2); sign-off setup +46.3 ps hold +5.5 ps; electrical passes (top_record_3)
+ci-9,2026-12-21,0673643,both,ci,,,,,,,,make ci CI_JOBS=2 from an empty build folder in a fresh clone with an empty HOME beside make-signoff-6: all eleven steps passed in 23:45
+make-signoff-6,2026-12-21,0673643,both,make signoff,46.3,,5.5,,0,,205245,release 1.1 (tag v1.1): make signoff in a fresh clone at nine sign-off cores in 100 min: 14 of 15 steps; tile OPEN on mutants (27 checks pass); top OPEN on levels (28 pass); north-off drop passes; flat +8.1/+5.5 ps; hand-off SDC check fails in scan_shift (pending)
