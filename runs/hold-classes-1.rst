@@ -170,8 +170,8 @@ Sign-off then read +8.4 ps (tile) and +8.1 ps (top) of hold at FF.
 Fixes taken into the next runs: the kit's hold buffers admitted, the SRAMs
 clocked from the tree's trunk, the chains ordered by clock arrival after the
 tree, and hold repaired once, on extracted parasitics after routing, with a
-margin taken from the measured loss to sign-off. Their runs are in
-route-1.1.rst.
+margin taken from the measured loss to sign-off. Their runs are in the
+record route-1.1.
 
 Not done: the paths of the 1.0 layouts were read at FF and SS, and the TT
 sessions only counted. The table's "capture after launch" is the path's clock

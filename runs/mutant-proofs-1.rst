@@ -52,7 +52,7 @@ Our own proofs
 --------------
 
 Each proof runs at the smallest boundary that holds every path from the mutated
-logic to a tile port (``tests/mutants/README.rst``), from reset by the
+logic to a tile port (the proofs' README), from reset by the
 equivalence tool and from zeros by a miter of the two RTL designs, with every
 unknown of the RTL free and no input held. Each run had 1,800 s.
 

@@ -44,7 +44,7 @@ Runs
      - 
      - 2,110
      - the ECO found 457 ends under its margin and added 2,055 cells: the
-       router's repair also pads ends that meet the margin (tools/README.rst)
+       router's repair also pads ends that meet the margin (see the tools' notes)
    * - D (tile-route-5, top-route-8)
      - both levels as C, with the repair limited to ends that miss the margin
      - 62
@@ -69,9 +69,10 @@ Runs
    * - G (tile-route-8, top-route-11)
      - the kit's hold buffers usable in the ECO alone, which keeps the port
        buffers' size
-     - see the release record
-     - see the release record
-     - the release's layouts
+     - 208
+     - 1,070
+     - the release's layouts (make-signoff-6): sign-off setup +52.8 ps and
+       +46.3 ps, hold +4.7 ps and +5.5 ps, the top's electrical check passing
 
 The margin. The ECO stage times both corners in one session of the router,
 where the port budgets' reference pin is the register nearest the mean at both
