@@ -420,6 +420,17 @@ $(SRAM_LIBS) &: $(SRAM_INPUTS)
 	python3 scripts/make_sram_views.py --out build/views --check
 	@$(call consumed,$(SRAM_INPUTS))
 
+# The kit's sequential views with the clock gates passing the clock while their test enable is held at 1, for
+# the hand-off SDCs and their check in the shift mode (scripts/icg_views.py says why)
+SEQ_VIEWS = build/views/icg
+SEQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(SEQ_VIEWS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+seq-views: $(SEQ_LIBS)
+
+$(SEQ_VIEWS)/%.lib: scripts/icg_views.py
+	mkdir -p $(@D)
+	python3 scripts/icg_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@.tmp > $@.log
+	mv $@.tmp $@
+
 check-targets: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 	ODB=$(TILE_RESULTS)/3_place.odb REPORT=$(TILE_WORK)/targets.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
 	python3 scripts/check_targets.py --level tile --report $(TILE_WORK)/targets.json \

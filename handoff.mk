@@ -129,16 +129,22 @@ HANDOFF_SDC = $(TOP_WORK)/handoff_sdc
 HANDOFF_SDC_VIEWS = $(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
   $(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) $(filter %.lib,$(TILE_VIEWS))
 
-$(HANDOFF_SDC)/gisors_cabac.%.sdc: constraints/gisors_cabac.%.sdc flow/gisors_cabac/handoff_sdc.tcl $(HANDOFF_SDC_VIEWS)
+$(HANDOFF_SDC)/gisors_cabac.%.sdc: constraints/gisors_cabac.%.sdc flow/gisors_cabac/handoff_sdc.tcl $(HANDOFF_SDC_VIEWS) \
+  $(SEQ_LIBS)
 	mkdir -p $(@D)
 	NETLIST=$(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
 	  SPEF_$(corner)=$(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) TILE_VIEWS=$(HANDOFF)/cabac_tile \
-	  MODE=$* SDC_DIR=constraints OUT_DIR=$(@D) RUN=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
+	  MODE=$* SDC_DIR=constraints OUT_DIR=$(@D) RUN=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) SEQ_VIEWS=$(SEQ_VIEWS) \
 	  $(ROUTER) -log $(@D)/$*.log flow/gisors_cabac/handoff_sdc.tcl > /dev/null
 
 $(foreach mode,$(TOP_MODES),$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.$(mode).sdc,\
   $(HANDOFF_SDC)/gisors_cabac.$(mode).sdc,$(HANDOFF_SDC)/gisors_cabac.$(mode).sdc,flow/gisors_cabac/handoff_sdc.tcl,\
   handoff,--note 'reference pins from the hand-off netlist and parasitics')))
+
+# The script that makes the kit's sequential views time the clock gates in the shift mode, which the hand-off
+# SDC check reads and a timer such as OpenSTA needs for scan_shift
+$(eval $(call handoff-copy,kit/icg_views.py,scripts/icg_views.py,scripts/icg_views.py,scripts/icg_views.py (committed),\
+  seq-views,--note 'run on each asap7sc7p5t_SEQ view of the kit before timing scan_shift'))
 
 # Port timing of the hand-off views alone, at SS, TT and FF in each mode, against the sign-off run and the
 # committed SDCs. The sessions run in the timer that sign-off uses, OpenSTA, since the router's read output
@@ -147,13 +153,13 @@ HANDOFF_PORT_SESSIONS = $(foreach kind,handoff committed,$(foreach mode,$(TOP_MO
   $(HANDOFF_SDC)/ports_$(kind)_$(mode)_$(corner).txt)))
 
 $(HANDOFF_SDC)/ports_%.txt: $(foreach mode,$(TOP_MODES),$(HANDOFF)/gisors_cabac/gisors_cabac.$(mode).sdc) \
-  flow/gisors_cabac/handoff_sdc_check.tcl
+  flow/gisors_cabac/handoff_sdc_check.tcl $(SEQ_LIBS)
 	set -- $$(echo $* | sed -e 's/_\(ss\|tt\|ff\)$$/ \1/' -e 's/^\(handoff\|committed\)_/\1 /'); \
 	kind=$$1; mode=$$2; corner=$$3; sdc=$(HANDOFF)/gisors_cabac/gisors_cabac.$$mode.sdc; \
 	if [ $$kind = committed ]; then sdc=constraints/gisors_cabac.$$mode.sdc; fi; \
 	NETLIST=$(HANDOFF)/gisors_cabac/gisors_cabac.v SPEF=$(HANDOFF)/gisors_cabac/gisors_cabac_$$(echo $$corner | tr a-z A-Z).spef \
 	  TILE_LIB=$(HANDOFF)/cabac_tile/cabac_tile_$$corner.lib SDC=$$sdc MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	  $(STA) flow/gisors_cabac/handoff_sdc_check.tcl > $(HANDOFF_SDC)/check_$*.log 2>&1 || { tail $(HANDOFF_SDC)/check_$*.log; exit 1; }
+	  SEQ_VIEWS=$(SEQ_VIEWS) $(STA) flow/gisors_cabac/handoff_sdc_check.tcl > $(HANDOFF_SDC)/check_$*.log 2>&1 || { tail $(HANDOFF_SDC)/check_$*.log; exit 1; }
 	grep '^handoff timing' $(HANDOFF_SDC)/check_$*.log > $@
 
 # A single reference pin for all three corners, as the hand-off SDCs hold, against sign-off's own pin for
@@ -229,7 +235,7 @@ expect-fail = > $(HANDOFF_PLANT)/$1.log 2>&1 && { echo "$1: passed on a bad inpu
   grep -q "$2" $(HANDOFF_PLANT)/$1.log || { echo "$1: failed for another reason:"; cat $(HANDOFF_PLANT)/$1.log; exit 1; }; \
   echo "$1: fails as planted: $$(cat $(HANDOFF_PLANT)/$1.log)"
 
-handoff-plants: $(TOP_SIGNOFF)/report.json $(TILE_ABSTRACT)/cabac_tile.lef $(HANDOFF_SCRIPTS)
+handoff-plants: $(TOP_SIGNOFF)/report.json $(TILE_ABSTRACT)/cabac_tile.lef $(HANDOFF_SCRIPTS) scripts/icg_views.py
 	rm -rf $(HANDOFF_PLANT) && mkdir -p $(HANDOFF_PLANT)/run/ir $(HANDOFF_PLANT)/stale/ir $(HANDOFF_PLANT)/views \
 	  $(HANDOFF_PLANT)/handoff
 
@@ -296,3 +302,11 @@ handoff-plants: $(TOP_SIGNOFF)/report.json $(TILE_ABSTRACT)/cabac_tile.lef $(HAN
 	  '{"name": "output_hold/func/FF", "text": "0.02 ns"}' > $(HANDOFF_PLANT)/ports_run/report.json
 	python3 scripts/handoff_ports.py $(HANDOFF_PLANT)/ports_handoff.txt --committed $(HANDOFF_PLANT)/ports_committed.txt \
 	  --run $(HANDOFF_PLANT)/ports_run --tolerance-ps $(HANDOFF_PORT_TOLERANCE) $(call expect-fail,handoff-ports,differs from sign-off)
+
+# clock-gate views: a view without a clock gate, and a gate whose test enable selects no arc
+	python3 scripts/icg_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+	  $(HANDOFF_PLANT)/invbuf.lib $(call expect-fail,icg-none,has no clock gate)
+	sed -e 's/when : "(ENA) + (!ENA \* SE)";/when : "(ENA)";/' \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib > $(HANDOFF_PLANT)/seq.lib
+	python3 scripts/icg_views.py $(HANDOFF_PLANT)/seq.lib $(HANDOFF_PLANT)/seq_icg.lib \
+	  $(call expect-fail,icg-arc,no CLK-to-GCLK arc is conditioned on the test enable)

@@ -7,13 +7,16 @@
 # One mode is read in a session.
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The sequential views come from scripts/icg_views.py, whose clock gates pass the clock while their test
+# enable is held at 1, as in the shift mode; the kit's own views leave every register behind them untimed.
+set seq_dir $::env(SEQ_VIEWS)
 set view_dates {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 define_corners ss tt ff
 foreach corner {ss tt ff} {
   set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     foreach {group date} $view_dates {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
+      read_liberty -corner $corner [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
     }
   }
   read_liberty -corner $corner $::env(TILE_VIEWS)/cabac_tile_${corner}.lib

@@ -7,10 +7,13 @@
 set corner $::env(CORNER)
 set tag [string toupper $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The sequential views come from scripts/icg_views.py, whose clock gates pass the clock while their test
+# enable is held at 1, as in the shift mode; the kit's own views leave every register behind them untimed.
+set seq_dir $::env(SEQ_VIEWS)
 set view_dates {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 foreach vt {LVT RVT SLVT} {
   foreach {group date} $view_dates {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
+    read_liberty [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date
   }
 }
 read_liberty $::env(TILE_LIB)
