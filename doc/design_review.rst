@@ -241,6 +241,21 @@ G6), which set the work of release 1.1.
      - The ECO's margin is 8 ps: the tile's input paths lost 4.7 ps from that
        stage to sign-off at a margin of 5 ps, plus the 0.4 ps.
      - route-1.1 (runs D, E and F) and the release's sign-off hold
+   * - G7
+     - In the shift mode the hand-off views, timed in OpenSTA, missed
+       sign-off's port slack by up to 121 ps. The tiles' clocks leave the top
+       through the kit's clock gates, whose views give a falling arc from CLK
+       to GCLK on the condition ENA or SE. With ``scan_en`` and ``scan_mode``
+       held at 1 that condition always holds, the arc without a condition that
+       carries the rising edge is then passed over, and every path through a
+       tile's clock was untimed.
+     - medium
+     - ``scripts/icg_views.py`` writes copies of the kit's sequential views in
+       which that arc has no condition, so that the open gate passes both
+       edges. The hand-off SDCs are written and checked on them, and the
+       script goes to the integration team with the hand-off views.
+     - ``make handoff-sdc-check`` on release 1.1's layouts (handoff-sdc-1) and
+       in the release 1.1.1 run; the plants icg-none and icg-arc
 
 Changes to the plan after the review
 ------------------------------------

@@ -439,6 +439,11 @@ manifest too.
      - constraints of each mode, with the port budgets' reference pins written
        out, so that they read in any timer without the sign-off command
      - ``make handoff``
+   * - ``kit/icg_views.py``
+     - writes copies of the kit's sequential Liberty views whose clock gates
+       pass the clock while the test enable is held at 1, for timing
+       ``scan_shift``
+     - committed (``make seq-views`` runs it)
    * - ``gisors_cabac/gisors_cabac.upf``, ``gisors_cabac.upf_check.txt``
      - power intent, and its check on the routed top
      - committed, ``make upf-check``
@@ -495,6 +500,15 @@ The caveats of the views:
   OpenSTA, in every mode at SS, TT and FF, and holds their port slack to
   sign-off's and to the committed SDCs' within 5 ps. ``cfg_clk`` is found by
   the name of the divider's clock gate.
+- In ``scan_shift`` the tiles' clocks pass the top's clock gates with their
+  test enable held at 1. The kit's views of those gates (ICG*) let OpenSTA,
+  and a timer that reads the views the same way, pass no rising edge there,
+  so every path through a tile's clock goes untimed without an error. Time
+  that mode on the kit's sequential views as ``kit/icg_views.py`` writes them
+  (``icg_views.py asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib OUT.lib``, for each
+  threshold voltage and corner), in which the arc that a held test enable
+  selects has no condition. The hand-off SDCs were written and checked on
+  those views.
 - The GDS is the one that the flow wrote. The manifest says whether sign-off
   read these very bytes. A GDS written again from the same DEF differs in its
   date.
