@@ -516,13 +516,16 @@ The caveats of the views:
 What was run and what was not
 -----------------------------
 
-Release 1.1 was built and judged by one ``make signoff`` in a fresh clone of
-commit 0673643 (make-signoff-6): the sign-off command ran whole at both levels
+Release 1.1.1 was built and judged by one ``make signoff`` in a fresh clone of
+commit 930208e (make-signoff-7): the sign-off command ran whole at both levels
 with the current bump map, and its power and drop checks ran again with the
 north row off. Our own checks ran beside them: flat timing in every mode and
 corner, the routed targets with the bump map, the scan flush, the header write,
-the power intent check and the hand-off SDC check, which misses in the scan
-shift mode (Gisors-CABAC, section Status). The tiles' SRAMs are clocked about
+the power intent check and the hand-off SDC check, and all passed. Its layouts
+and sign-off figures equal those of release 1.1 (make-signoff-6, commit
+0673643), which the figures above name; there the hand-off SDC check missed in
+the scan shift mode, as the clock gates' views left the tiles' clocks without
+a rising edge in OpenSTA. The tiles' SRAMs are clocked about
 85 ps ahead of the flops at SS on purpose, so the skew figures count the flops.
 The design is not signed off, and its open items are listed in Gisors-CABAC,
 section Status.

@@ -114,3 +114,5 @@ top-route-11,2026-12-21,2230a42,top,detailed route,13.6,0.0,8.1,0,0,9635.4,15709
 ci-9,2026-12-21,0673643,both,ci,,,,,,,,make ci CI_JOBS=2 from an empty build folder in a fresh clone with an empty HOME beside make-signoff-6: all eleven steps passed in 23:45
 make-signoff-6,2026-12-21,0673643,both,make signoff,46.3,,5.5,,0,,205245,release 1.1 (tag v1.1): make signoff in a fresh clone at nine sign-off cores in 100 min: 14 of 15 steps; tile OPEN on mutants (27 checks pass); top OPEN on levels (28 pass); north-off drop passes; flat +8.1/+5.5 ps; hand-off SDC check fails in scan_shift (pending)
 handoff-sdc-1,2026-12-21,930208e,top,hand-off SDC check,,,,,,,,make handoff-sdc-check on make-signoff-6's layouts and views with the kit's sequential views as scripts/icg_views.py writes them: PASS in every mode at SS TT FF; largest difference 4.7 ps (121 ps before in scan_shift)
+ci-10,2026-12-21,930208e,both,ci,,,,,,,,make ci CI_JOBS=2 from an empty build folder in a fresh clone with an empty HOME beside make-signoff-7: all eleven steps passed in 26:28
+make-signoff-7,2026-12-21,930208e,both,make signoff,46.3,,5.5,,0,,205245,release 1.1.1 (tag v1.1.1): make signoff in a fresh clone at nine sign-off cores in 115 min (CI beside it for 26 min): 15 of 15 steps; layouts and sign-off figures equal make-signoff-6's; tile OPEN on mutants; top OPEN on levels; hand-off SDC check passes in every mode within 4.7 ps
