@@ -676,7 +676,11 @@ port gets half the shift cycle.
 Every tile port is registered at the tile edge and gets half a cycle on each
 side (625 ps in function, 5 ns in shift). The top registers the other end
 beside the tile, so each side's half cycle covers the flop and at most a short
-wire.
+wire. The scan outputs are the exception: each comes from its chain's last
+register, wherever the stitch leaves it. In releases 1.1 and 1.1.1 the tile's
+chain 2 ends on the reset register, whose output also feeds the tile's reset
+tree, and ``scan_out[2]`` is 578.9 ps from the tile's clock pin at SS, which
+makes the top's worst setup path (+46.3 ps, Gisors-CABAC, section Status).
 
 Floorplan
 ---------
