@@ -116,3 +116,4 @@ make-signoff-6,2026-12-21,0673643,both,make signoff,46.3,,5.5,,0,,205245,release
 handoff-sdc-1,2026-12-21,930208e,top,hand-off SDC check,,,,,,,,make handoff-sdc-check on make-signoff-6's layouts and views with the kit's sequential views as scripts/icg_views.py writes them: PASS in every mode at SS TT FF; largest difference 4.7 ps (121 ps before in scan_shift)
 ci-10,2026-12-21,930208e,both,ci,,,,,,,,make ci CI_JOBS=2 from an empty build folder in a fresh clone with an empty HOME beside make-signoff-7: all eleven steps passed in 26:28
 make-signoff-7,2026-12-21,930208e,both,make signoff,46.3,,5.5,,0,,205245,release 1.1.1 (tag v1.1.1): make signoff in a fresh clone at nine sign-off cores in 115 min (CI beside it for 26 min): 15 of 15 steps; layouts and sign-off figures equal make-signoff-6's; tile OPEN on mutants; top OPEN on levels; hand-off SDC check passes in every mode within 4.7 ps
+make-signoff-8,2026-12-21,930208e,both,make signoff,46.3,,5.5,,0,,205245,release 1.1.1 at the default settings (six sign-off cores) from a fresh clone of v1.1.1: 15 of 15 steps in 130 min; figures equal make-signoff-7's
