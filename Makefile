@@ -66,8 +66,8 @@ TILE_SYNTH = build/synth/cabac_tile
 TILE_NETLIST = $(TILE_SYNTH)/cabac_tile.v
 TILE_WORK = $(abspath build/cabac_tile)
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cabac_tile/base
-TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl scan_order.tcl pre_cts.tcl \
-  post_cts.tcl post_grt.tcl) \
+TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl spares.tcl scan_order.tcl \
+  pre_cts.tcl post_cts.tcl post_grt.tcl) \
   $(wildcard flow/cabac_tile/*) constraints/cabac_tile.func.sdc
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The platform's don't-use list bars every cell with xp in its name, the kit's hold buffers HB1xp67 to
@@ -251,8 +251,8 @@ TOP_NETLIST = $(TOP_SYNTH)/gisors_cabac.v
 TOP_SDC = $(abspath constraints/gisors_cabac.func.sdc)
 TOP_FLOW_SDC = $(abspath flow/gisors_cabac/flow.sdc)
 TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
-  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) $(TOP_SDC) \
-  $(TOP_FLOW_SDC)
+  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl spares.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) \
+  $(TOP_SDC) $(TOP_FLOW_SDC)
 # As for the tile, the watched hooks and the tile's views are old to the flow
 TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) DONT_USE_CELLS="$(TILE_DONT_USE)" \
@@ -629,7 +629,7 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 	  $(ROUTER) -log $(TILE_WORK)/plant/check.log flow/common/check_stage.tcl > /dev/null
 	! python3 flow/common/check_stage.py $(TILE_WORK)/plant/check.log > $(TILE_WORK)/plant/verdict.txt
 	cat $(TILE_WORK)/plant/verdict.txt
-	for fault in 'MISS constraint' 'MISS timing' 'overlap' 'not fixed' 'supply pin'; do \
+	for fault in 'MISS constraint' 'MISS timing' 'unclocked pin' 'overlap' 'not fixed' 'supply pin'; do \
 	  grep -q "$$fault" $(TILE_WORK)/plant/verdict.txt || { echo "planted fault not found: $$fault"; exit 1; }; \
 	done
 

@@ -35,6 +35,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare cells after global placement, a group within reach of every row
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_AREA = core
+export SPARE_PITCH = 31
+export SPARE_REACH = 25
+export SPARE_SHARE = 0.01
+
 # Clock tree
 # Buffers only, with the SRAM clock pins hung on the register tree after it is built. Timing is repaired in
 # the POST hook, once the constraints have been read again with the tree built.

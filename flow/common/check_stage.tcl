@@ -24,6 +24,18 @@ puts "check_stage: constraints read"
 # Timing gaps
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 
+# Spare flops have their clock pin on a tie cell, so the timer lists them as unclocked
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} continue
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      puts "check_stage: tied clock pin [$inst getName]/CLK"
+    }
+  }
+}
+
 # Macros inside the core, clear of each other, on the manufacturing grid and fixed
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]

@@ -1,5 +1,5 @@
-# Planted faults for the stage check's own test: a macro moved over another, an instance's supply pin cut, and
-# constraints with a name that matches nothing and an output left untimed
+# Planted faults for the stage check's own test: a macro moved over another, an instance's supply pin cut, a
+# flop's clock pin cut, and constraints with a name that matches nothing and an output left untimed
 #   ODB (input), PLANT_ODB and PLANT_SDC (outputs) and SDC come from the environment
 
 read_db $::env(ODB)
@@ -24,6 +24,14 @@ foreach inst [$block getInsts] {
     }
   }
   if {$cut} break
+}
+
+# A flop of the design, not a spare, without its clock: the only unclocked pins that may stand are spares'
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    break
+  }
 }
 write_db $::env(PLANT_ODB)
 

@@ -101,4 +101,22 @@ if {$::clock_tree_built} {
     report_clock_skew -hold -corner $corner -digits 1
   }
 }
+# Spare cells: kind, place and connections, so that each stage shows them unchanged
+set spares {}
+set spare_places {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_g* [$inst getName]]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+  }
+  lappend spares "[$inst getName] [[$inst getMaster] getName] [$inst isDoNotTouch] [lsort $pins]"
+  lappend spare_places "[$inst getName] [$inst getLocation] [$inst getOrient]"
+}
+set spares [lsort $spares]
+set spare_flops [llength [lsearch -all $spares "* SDF*"]]
+set spare_kept [llength [lsearch -all -regexp $spares {^\S+ \S+ 1 }]]
+puts "spares: [llength $spares] cells, $spare_flops flops, $spare_kept kept from repair, connections [format %08x [zlib crc32 [join $spares \n]]],\
+ places [format %08x [zlib crc32 [join [lsort $spare_places] \n]]]"
 if {[info exists ::env(DEF)]} { write_def $::env(DEF) }

@@ -57,6 +57,13 @@ export PLACE_DENSITY ?= 0.40
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells after global placement, in the spine only, which is always on
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_AREA = spine
+export SPARE_PITCH = 32
+export SPARE_REACH = 25
+export SPARE_SHARE = 0.01
+
 # Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_grt.tcl
