@@ -5,8 +5,37 @@ set block [ord::get_db_block]
 set chains 0
 while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
 
-# A chain must not end on the first stage of a synchronizer, or the crossing check fails
-set sync_first_stage {*sync*[0]* *sync*_q1* *sync*meta*}
+# A chain must not end on a synchronizer's stage, or the crossing check fails, nor on a register with a large
+# fan-out: scan_out would be tapped off that register's buffer tree (the reset register's, in release 1.1.1).
+set ::sync_stage {*sync*}
+set ::end_fanout 8
+
+# Loads of a net, counted through buffers and inverters
+proc fanout {net {depth 0}} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$depth < 8 && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr count [fanout [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc unfit_end {inst} {
+  foreach pattern $::sync_stage {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  set net [[$inst findITerm QN] getNet]
+  return [expr {$net ne "NULL" && [fanout $net] > $::end_fanout}]
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -25,15 +54,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
 
-  # Move a synchronizer's first stage away from the end
+  # Move an unfit last flop to the start
   set last [expr {[llength $order] - 1}]
-  for {set tries 0} {$tries < $last} {incr tries} {
-    set name [[lindex $order $last 0] getName]
-    set at_sync 0
-    foreach pattern $sync_first_stage {
-      if {[string match $pattern $name]} { set at_sync 1 }
-    }
-    if {!$at_sync} break
+  for {set tries 0} {$tries < $last && [unfit_end [lindex $order $last 0]]} {incr tries} {
     set order [linsert [lreplace $order $last $last] 0 [lindex $order $last]]
   }
 

@@ -18,14 +18,36 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
 set columns 4
 set per_column [expr {$chains / $columns}]
 
-# A synchronizer's first stage must not feed the tile's shift input, or the crossing check fails
-set ::sync_first_stage {*sync*[0]* *sync*_q1* *sync*meta*}
+# The flop that feeds the tile's shift input must be neither a synchronizer's stage, or the crossing check
+# fails, nor a register with a large fan-out, whose buffer tree would then carry the shift path
+set ::sync_stage {*sync*}
+set ::end_fanout 8
 
-proc sync_first {name} {
-  foreach pattern $::sync_first_stage {
-    if {[string match $pattern $name]} { return 1 }
+# Loads of a net, counted through buffers and inverters
+proc fanout {net {depth 0}} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$depth < 8 && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr count [fanout [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    } else {
+      incr count
+    }
   }
-  return 0
+  return $count
+}
+
+proc unfit_end {inst} {
+  foreach pattern $::sync_stage {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  set net [[$inst findITerm QN] getNet]
+  return [expr {$net ne "NULL" && [fanout $net] > $::end_fanout}]
 }
 
 # Moves a pin from its tie net onto a chain net, and drops the tie once nothing else hangs on it
@@ -107,7 +129,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
   set last [expr {[llength $order] - 1}]
-  for {set tries 0} {$tries < $last && [sync_first [[lindex $order $last 0] getName]]} {incr tries} {
+  for {set tries 0} {$tries < $last && [unfit_end [lindex $order $last 0]]} {incr tries} {
     set order [linsert [lreplace $order $last $last] 0 [lindex $order $last]]
   }
 
