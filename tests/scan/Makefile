@@ -19,9 +19,9 @@ TOP_ODB ?= $(ROOT)/build/gisors_cabac/results/asap7/gisors_cabac/base/6_final.od
 SIM_CELLS = sed -E -e 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' \
   -e '/^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ .*\(\);$$/d'
 
-.PHONY: all tile plant top plant-top FORCE
+.PHONY: all tile plant plant-spare top plant-top FORCE
 
-all: tile plant top plant-top
+all: tile plant plant-spare top plant-top
 
 # Tile netlist
 $(BUILD)/tile/routed.v: $(TILE_ODB)
@@ -55,6 +55,15 @@ plant: $(BUILD)/tile/chains.svh
 	grep "SCAN" $(BUILD)/plant/shift.log
 	grep -q "SCAN FAIL: 1 of 4 chains" $(BUILD)/plant/shift.log
 	grep -q "SCAN chain 1: length 981, inverting, 1013 bits compared, [1-9]" $(BUILD)/plant/shift.log
+
+# Bad input: a spare flop clocked, as a metal change that leaves a new flop off the chains would do. The trace
+# must report it as a scan flop on no chain.
+plant-spare: $(BUILD)/tile/chains.svh
+	mkdir -p $(BUILD)/plant_spare
+	python3 -B plant_spare.py $(BUILD)/tile/cabac_tile.v $(BUILD)/plant_spare/cabac_tile.v
+	! python3 -B trace_chains.py $(BUILD)/plant_spare/cabac_tile.v --top cabac_tile --chains 4 \
+	  --header $(BUILD)/plant_spare/chains.svh > $(BUILD)/plant_spare/chains.txt
+	grep "ERROR scan flop on no chain: spare_" $(BUILD)/plant_spare/chains.txt
 
 # Top netlist
 # The top's database is given as TOP_ODB, and a change of path rewrites the netlist even where the new

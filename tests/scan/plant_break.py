@@ -21,7 +21,7 @@ def main():
 
     blocks = dict(read_block(spec) for spec in args.block)
     cells, loads, outputs, assigns = read_netlist(args.netlist, args.top, blocks)
-    results, errors = trace(cells, loads, outputs, assigns, args.chains, blocks)
+    results, errors, _ = trace(cells, loads, outputs, assigns, args.chains, blocks)
     if errors:
         sys.exit("plant_break: the netlist's chains are broken already")
     flops = results[args.chain][1]

@@ -6,7 +6,8 @@ flop's QN onwards, until it reaches scan_out[k]. A block given with --block is t
 count as single steps from its scan_in to its scan_out pins. Between a block's scan_out and the next step the
 path may also pass AND2 cells, the isolation clamps of the north tiles, on either input. The flush shows that
 they are open in scan mode. A chain that forks, loops, dead-ends or ends on another chain's output is an error,
-and so is a scan flop that no chain reaches or a flop without scan.
+and so is a scan flop that no chain reaches or a flop without scan. A spare flop, whose inputs and clock pin all
+sit on a tie cell's output, belongs to no chain and is counted apart.
 """
 
 import argparse
@@ -19,6 +20,8 @@ INVERTER = re.compile(r"^INV")
 CLAMP = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)")
+TIE = re.compile(r"^TIE(LO|HI)")
+FLOP_INPUTS = ("D", "SI", "SE", "CLK")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){},\s]+)?\s*\)")
 
@@ -181,7 +184,10 @@ def trace(cells, loads, outputs, assigns, chains, blocks=None):
             net = outputs[name]
         results.append((chain, flops, inversions, clamps))
 
+    tied = {net for cell, pins in cells.values() if TIE.match(cell) for net in pins.values()}
     unchained = sorted(name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and name not in on_chain)
+    spares = [name for name in unchained if all(cells[name][1].get(pin) in tied for pin in FLOP_INPUTS)]
+    unchained = [name for name in unchained if name not in spares]
     for name in unchained[:20]:
         errors.append(f"scan flop on no chain: {name}")
     if len(unchained) > 20:
@@ -194,7 +200,7 @@ def trace(cells, loads, outputs, assigns, chains, blocks=None):
     plain = sorted(name for name, (cell, _) in cells.items() if PLAIN_FLOP.match(cell))
     if plain:
         errors.append(f"{len(plain)} flops without scan, first {plain[0]}")
-    return results, errors
+    return results, errors, len(spares)
 
 
 def read_block(spec):
@@ -204,12 +210,13 @@ def read_block(spec):
     ports = {port: bus_bits(body, port) for port in ("scan_in", "scan_out")}
     chains = len(ports["scan_in"])
     cells, loads, outputs, assigns = read_netlist(path, name)
-    results, errors = trace(cells, loads, outputs, assigns, chains)
+    results, errors, spares = trace(cells, loads, outputs, assigns, chains)
     if errors:
         for error in errors:
             print(f"chains: ERROR block {name}: {error}")
         sys.exit(1)
-    print(f"chains: block {name}, " + ", ".join(f"chain {k} {len(flops)} flops" for k, flops, _, _ in results))
+    print(f"chains: block {name}, " + ", ".join(f"chain {k} {len(flops)} flops" for k, flops, _, _ in results)
+          + f", {spares} spare flops")
     return name, {"ports": ports, "chains": chains, "flops": [result[1] for result in results],
                   "inversions": [result[2] for result in results]}
 
@@ -225,12 +232,12 @@ def main():
 
     blocks = dict(read_block(spec) for spec in args.block)
     cells, loads, outputs, assigns = read_netlist(args.netlist, args.top, blocks)
-    results, errors = trace(cells, loads, outputs, assigns, args.chains, blocks)
+    results, errors, spares = trace(cells, loads, outputs, assigns, args.chains, blocks)
 
     scan_flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.match(cell))
     scan_flops += sum(sum(len(flops) for flops in blocks[cell]["flops"]) for cell, _ in cells.values()
                       if cell in blocks)
-    print(f"chains: {args.top}, {scan_flops} scan flops, {args.chains} chains")
+    print(f"chains: {args.top}, {scan_flops} scan flops, {args.chains} chains, {spares} spare flops with every input tied")
     for chain, flops, inversions, clamps in results:
         polarity = "inverting" if inversions % 2 else "non-inverting"
         print(f"chain {chain}: {len(flops)} flops, {inversions} inversions, {polarity}, {clamps} clamps, "
