@@ -877,14 +877,97 @@ flops is cut into windows of 64 consecutive flops, and in each window the leaf
 nets are taken from the latest clock to the earliest, each leaf's flops in
 their order by place. A shift path on one leaf has about 25 ps of hold slack at
 FF, and one into an earlier leaf has more, so only the joints between windows
-can still need a delay cell. A synchronizer's first stage is never the
-last flop of a chain. The tile's four chains hold 981 flops each, and all four
-invert. The top swaps its own flops the same way and stitches 16 chains
+can still need a delay cell. The last flop of a chain drives ``scan_out``, so
+it is never a synchronizer's stage, nor a register whose output reaches more
+than 8 loads through buffers and inverters. Such a flop is moved to the start
+of its chain. In release 1.1.1 the tile's chain 2 ended on the reset register,
+so ``scan_out[2]`` was tapped off the reset tree, 578.9 ps after the tile's
+clock pin at SS, and that set the top's worst setup path. The tile's four
+chains hold 981 flops each, and all four invert. The top swaps its own flops the same way and stitches 16 chains
 through them and the tiles' chains, with a clamp on each north tile's
 ``scan_out``. ``tests/scan`` traces each routed netlist's chains and flushes an
 LFSR sequence through them in simulation at 100 MHz. In scan mode ``pmu_pwr_req`` is forced high, so the north rail stays
 on under the chains, and the scan procedure waits for ``pmu_pwr_ack`` before the
 first shift.
+
+Spare cells
+-----------
+
+Both levels keep spare cells, so that a late functional change can be made in
+the metal layers alone. They are added by ``flow/common/spares.tcl`` right after
+global placement, before timing repair and legalization, in groups of 23
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - scan flop, as in the chains
+     - SDFHx1 (LVT)
+     - 4
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 3 each
+   * - inverter
+     - INVx1
+     - 4
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 2 each
+   * - XOR2
+     - XOR2x1
+     - 2
+   * - buffer
+     - BUFx2
+     - 2
+   * - tie low, holding the group's inputs
+     - TIELOx1
+     - 1
+
+Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE`` among them,
+sits on the group's own tie cell, and every output is open. The flops therefore
+load no clock tree and belong to no scan chain, and the scan trace counts them
+apart as flops with every input tied. The gates and the tie cell are kept from
+repair (``dont_touch``). The flops are not, because a kept flop stops the tree
+builder. Each stage's report prints the spares' kinds, connections and places
+as two checksums, so a change by any stage shows.
+
+Groups are spread from the layout. The script takes the area to cover (the
+tile's core, or at the top the spine between the two rows of tiles, which is
+always on), lays a grid of centres at the pitch over it, and moves each centre
+to the nearest point of a placement row clear of macros and of the clamp
+regions. It then measures the distance from every point of every row, at 1 um
+steps, to the nearest group, and adds a group at the farthest point until none
+is farther than the reach of 25 um. A square grid of pitch p leaves at most
+p/sqrt(2) to the nearest centre, so a pitch of 35 um is the most that the
+reach allows before macros push centres aside. The tile uses 31 um (a 3 by 3
+grid over its 92 um core) and the top 32 um (14 by 2 over the 402 by 50 um
+spine). The script stops with an error if the spares are less than 1% of the
+level's placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of placed cells
+     - farthest row point from a group
+   * - tile
+     - 9
+     - 207
+     - 1.23%
+     - 24.3 um
+   * - top (spine)
+     - 28
+     - 644
+     - 1.22%
+     - 19.5 um
+
+A change is made by reconnecting spares in the metal layers. How it is mapped,
+bound and routed is given in the integration notes.
 
 Verification
 ------------
