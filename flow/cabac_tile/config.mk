@@ -29,6 +29,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_TILE)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_TILE)/rail_reach.tcl
 
 # Global placement: chains are stitched once cells have a place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
