@@ -41,3 +41,7 @@ MUTANT_PROOF = FLOW_HOME=$(FLOW_HOME) python3 $(TOOLS_DIR)/mutant_proof.py --thr
 # The router's options for the post-route ECO (flow/common/eco.tcl): repair only the hold ends that miss the
 # margin, since it otherwise pads those that meet it, and move no placed cell
 export ROUTER_ECO_ARGS = -hold_missed_only -skip_cell_moves
+
+# Combinational logic mapped onto the cells of the given Liberty files alone (the spare kinds of a metal-only
+# ECO): $(call MAP_GATES,TOP,LIBERTY FILES,NETLIST,SOURCES,SDC)
+MAP_GATES = TMPDIR=/tmp gatesyn --threads 1 --same-polarity --top $1 $(foreach lib,$2,--lib $(lib)) --sdc $5 -o $3 $4
