@@ -464,6 +464,9 @@ hold-classes: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log $(SRAM_
 # Hand-off views
 include handoff.mk
 
+# Metal-only ECO of release 1.2.1
+include eco.mk
+
 # ---------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the sign-off runs and our own checks on the layouts
 # ---------------------------------------------------------------------------
@@ -498,7 +501,8 @@ build/steps/signoff/%.pass: %
 	@date +%s > $@
 
 SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check
+  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check \
+  layout-eco signoff-eco signoff-eco-north-off scan-flush-eco flat-timing-eco handoff-eco
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
@@ -608,7 +612,7 @@ plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants
 # Stage checks and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-tile-flow ci-equivalence ci-header \
+.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-function-eco ci-tile-flow ci-equivalence ci-header \
   ci-early ci-early-tile ci-early-top ci-targets ci-coverage ci-coverage-top ci-coverage-tile
 
 # The placed tile in both modes: names that match nothing, untimed endpoints, macro placement, supply pins
@@ -635,8 +639,8 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 
 # Steps run side by side in CI_JOBS jobs of at most three cores each, which keeps CI within the machine's 15
 # cores. The longest steps are listed first, so that they start first.
-CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function ci-fourstate \
-  ci-header ci-unit ci-model
+CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function ci-function-eco \
+  ci-fourstate ci-header ci-unit ci-model
 CI_JOBS = 5
 CI_CORES = FLOW_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=2 SIGNOFF_CORES=3
 
@@ -662,6 +666,10 @@ ci-function:
 	$(SIGNOFF) signoff/cabac_tile.toml --only lock,design,bench --out build/signoff/function_cabac_tile; \
 	tile=$$?; \
 	test $$top -eq 0 && test $$tile -eq 0
+
+# The metal revision's RTL and testbench, from the patch in eco/
+ci-function-eco: eco-src
+	$(SIGNOFF) signoff/gisors_cabac_eco.toml --only lock,design,bench --out build/signoff/function_gisors_cabac_eco
 
 ci-tile-flow: place-tile check-stage-tile check-stage-plant
 

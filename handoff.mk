@@ -26,6 +26,10 @@ TILE_SRAM_MW = 12
 # upf-check writes its log here (UPF_WORK of the Makefile, which is set after this file is read)
 UPF_LOG = $(abspath build/upf_check)/upf_check.log
 
+# The top's layout that the views are taken from: the base's, or the metal revision's (make handoff-eco)
+HANDOFF_TOP_WORK ?= $(TOP_WORK)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+
 # ---------------------------------------------------------------------------
 # Runs that the views are taken from, redone when what they read changes
 # ---------------------------------------------------------------------------
@@ -102,8 +106,8 @@ $(eval $(call handoff-copy,cabac_tile/cabac_tile.spef,$(TILE_RESULTS)/6_final.sp
 
 # Top: layout with the tiles merged, and sign-off's netlist and parasitics, which name the same nets
 HANDOFF_FILES += $(HANDOFF)/gisors_cabac/gisors_cabac.gds
-$(HANDOFF)/gisors_cabac/gisors_cabac.gds: $(TOP_WORK)/final_timing.log $(HANDOFF_SCRIPTS)
-	$(HANDOFF_VIEWS) gds $(TOP_WORK)/final/gisors_cabac.gds $@ --cell cabac_tile=8 --handoff $(HANDOFF) \
+$(HANDOFF)/gisors_cabac/gisors_cabac.gds: $(HANDOFF_TOP_WORK)/final_timing.log $(HANDOFF_SCRIPTS)
+	$(HANDOFF_VIEWS) gds $(HANDOFF_TOP_WORK)/final/gisors_cabac.gds $@ --cell cabac_tile=8 --handoff $(HANDOFF) \
 	  --generator 'flow stage finish' --target finish-top
 
 $(eval $(call handoff-copy,gisors_cabac/gisors_cabac.v,$(TOP_SIGNOFF)/layout/final.v,$(TOP_SIGNOFF)/report.json,\
@@ -113,19 +117,19 @@ $(foreach corner,SS TT FF,$(eval $(call handoff-copy,gisors_cabac/gisors_cabac_$
   --run $(TOP_SIGNOFF) $(HANDOFF_SKIP) --note 'corner $(corner)')))
 
 # Abstract of the whole block: outline, signal pins, supply pins of the mesh, and blockages
-$(TOP_WORK)/abstract/gisors_cabac.lef: $(TOP_WORK)/final_timing.log flow/gisors_cabac/write_lef.tcl
+$(HANDOFF_TOP_WORK)/abstract/gisors_cabac.lef: $(HANDOFF_TOP_WORK)/final_timing.log flow/gisors_cabac/write_lef.tcl
 	mkdir -p $(@D)
-	ODB=$(TOP_RESULTS)/6_final.odb LEF=$@.tmp $(ROUTER) flow/gisors_cabac/write_lef.tcl
+	ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb LEF=$@.tmp $(ROUTER) flow/gisors_cabac/write_lef.tcl
 	mv $@.tmp $@
 
-$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.lef,$(TOP_WORK)/abstract/gisors_cabac.lef,\
-  $(TOP_WORK)/abstract/gisors_cabac.lef,flow/gisors_cabac/write_lef.tcl,handoff,\
+$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.lef,$(HANDOFF_TOP_WORK)/abstract/gisors_cabac.lef,\
+  $(HANDOFF_TOP_WORK)/abstract/gisors_cabac.lef,flow/gisors_cabac/write_lef.tcl,handoff,\
   --note 'supplies enter through the bumps of bump_map.csv; the LEF gives the mesh edges only'))
 
 # Constraints by mode, with each port budget's reference pin written out from the hand-off netlist and
 # parasitics, so that they read without the sign-off command
 TOP_MODES = func func_north_off scan_shift
-HANDOFF_SDC = $(TOP_WORK)/handoff_sdc
+HANDOFF_SDC = $(HANDOFF_TOP_WORK)/handoff_sdc
 HANDOFF_SDC_VIEWS = $(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
   $(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) $(filter %.lib,$(TILE_VIEWS))
 
