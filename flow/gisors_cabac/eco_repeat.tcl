@@ -9,6 +9,10 @@
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_sdc $::env(SDC)
 
+# Placement parasitics read the slew of these nets up to 15% below sign-off's extraction (7 pins of 0.254 to
+# 0.265 ns over the limit of 0.25 ns passed here at the limit), so the repeaters aim at 0.225 ns
+set_max_transition 225 [current_design]
+
 # Pins over the limit, from the timer's report of the violators
 proc slew_violators {} {
   estimate_parasitics -placement
