@@ -461,6 +461,20 @@ hold-classes: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log $(SRAM_
 	python3 scripts/hold_classes.py $(HOLD_CLASSES)/tile/*.csv --level tile --rst $(HOLD_CLASSES)/tile.rst
 	python3 scripts/hold_classes.py $(HOLD_CLASSES)/top/*.csv --level top --rst $(HOLD_CLASSES)/top.rst
 
+# Pictures in doc/images, made from the routed layouts: the top, and the spare groups of both levels
+PICTURE_LEFS = $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: pictures
+pictures: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log
+	DEF=$(TOP_WORK)/final/gisors_cabac.def BLOCK_LEF=$(TILE_ABSTRACT)/cabac_tile.lef IMAGE=doc/images/top_routed.png \
+	  RESOLUTION=0.55 FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
+	  scripts/layout_picture.tcl > /dev/null
+	python3 scripts/spares_picture.py $(TILE_WORK)/final/cabac_tile.def doc/images/tile_spares.png $(PICTURE_LEFS) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --width 400
+	python3 scripts/spares_picture.py $(TOP_WORK)/final/gisors_cabac.def doc/images/top_spares.png $(PICTURE_LEFS) \
+	  --lef $(TILE_ABSTRACT)/cabac_tile.lef --width 640
+
 # Hand-off views
 include handoff.mk
 
