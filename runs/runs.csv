@@ -117,3 +117,7 @@ handoff-sdc-1,2026-12-21,930208e,top,hand-off SDC check,,,,,,,,make handoff-sdc-
 ci-10,2026-12-21,930208e,both,ci,,,,,,,,make ci CI_JOBS=2 from an empty build folder in a fresh clone with an empty HOME beside make-signoff-7: all eleven steps passed in 26:28
 make-signoff-7,2026-12-21,930208e,both,make signoff,46.3,,5.5,,0,,205245,release 1.1.1 (tag v1.1.1): make signoff in a fresh clone at nine sign-off cores in 115 min (CI beside it for 26 min): 15 of 15 steps; layouts and sign-off figures equal make-signoff-6's; tile OPEN on mutants; top OPEN on levels; hand-off SDC check passes in every mode within 4.7 ps
 make-signoff-8,2026-12-21,930208e,both,make signoff,46.3,,5.5,,0,,205245,release 1.1.1 at the default settings (six sign-off cores) from a fresh clone of v1.1.1: 15 of 15 steps in 130 min; figures equal make-signoff-7's
+spares-1,2026-12-22,63d7f2b,both,make signoff steps with --record,67.3,,6.6,0,0,,208257,spare cells (tile 9 groups 207 cells; top 28 groups 644) and chain ends off large fan-out; tile VSS drop 0.32% with the old channel rows then 0.195% once row ends beyond the straps' reach were blocked; tile +113.8/+7.3 ps; flat +66.0/+5.4 ps
+make-signoff-9,2026-12-22,bf32e52,both,make signoff,67.3,,6.6,0,0,,208257,release 1.2 (tag v1.2): make signoff in a fresh clone at eight sign-off cores in 110 min: 15 of 15 steps; tile OPEN on mutants; top OPEN on levels; DEFs equal spares-1's; hand-off SDC check within 1.8 ps of sign-off
+ci-11,2026-12-22,8d79a96,both,ci,,,,,,,,make ci CI_JOBS=3 from an empty build folder in a fresh clone with an empty HOME beside the ECO's sign-off run: all twelve steps passed in 16:03
+eco-1.2.1,2026-12-22,8d79a96,top,metal-only ECO and its sign-off,65.9,,6.0,0,0,,,release 1.2.1 in the working build on make-signoff-9's layouts: 51 spare gates 12 flops 20 buffers; frozen 0 cells added removed moved resized with base layers pins outline M8 M9 kept; equiv and rtl pass; SIGNOFF OPEN on levels (29 pass); flat +66.4/+5.4 ps; no fresh-clone run
