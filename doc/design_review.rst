@@ -256,6 +256,82 @@ G6), which set the work of release 1.1.
        script goes to the integration team with the hand-off views.
      - ``make handoff-sdc-check`` on release 1.1's layouts (handoff-sdc-1) and
        in the release 1.1.1 run; the plants icg-none and icg-arc
+   * - H1
+     - The flat worst setup path of release 1.1.1 (+8.1 ps) was
+       ``scan_out[14]`` in ``func``: the tile's chain 2 ended on its reset
+       register, so ``scan_out[2]`` was tapped off the reset tree, 578.9 ps
+       after the tile's clock pin at SS against a budget of 625 ps.
+     - medium
+     - No chain ends on a synchronizer's stage or on a register with more
+       than 8 loads through buffers and inverters. Such a flop moves to the
+       start of its chain.
+     - release 1.2 sign-off and flat timing (spares-1, make-signoff-9)
+   * - H2
+     - The README had grown to about 20 KB, with three release sections.
+     - low
+     - The README keeps the design, the picture, the targets and the status;
+       the history moves to the release notes.
+     - ``doc/release_notes.rst``
+   * - H3
+     - Release 1.1.1 had no spare cells, so any change after tape-out would
+       need every mask again.
+     - medium
+     - Groups of 23 spare cells at both levels, within 25 um of every row
+       point and above 1% of the placed cells (specification, Spare cells).
+     - release 1.2 (spares-1); the metal-only change of release 1.2.1
+   * - H4
+     - The tile's mutant score stays at 25 of 30 after three attempts.
+     - noted
+     - Listed with its best figure; survivors 20 and 27 proved unobservable.
+     - ``tests/mutants``, run record mutant-proofs-1
+   * - H10
+     - With the spare cells in, the tile's VSS drop read 0.32% against its
+       0.3% share. A leaf clock buffer stood at the end of a row in the
+       channel between the west SRAM columns, 2.45 um past the last via stack
+       to M5, where every other row point is within 1.35 um of one.
+     - high
+     - Row ends beyond half the strap pitch from a stack of either rail are
+       blocked for placement after the grid is built.
+     - the tile's drop in release 1.2 (spares-1)
+   * - H5
+     - A metal change made in place would rebuild the base from the new RTL,
+       so neither the ECO's start nor the frozen check's start would be the
+       released layout.
+     - high
+     - The frozen RTL, testbench and scripts stay as in release 1.2. The
+       change is a patch in ``eco/`` that make applies to a copy, and the ECO
+       runs on release 1.2's routed top.
+     - the ECO configuration's ``frozen`` check, with release 1.2's DEF as
+       its start
+   * - H6
+     - The usual ECO round removes and places fill again and lets the router
+       move neighbours and clock trunks.
+     - high
+     - No cell is added, removed or moved. The touched nets are routed in a
+       scratch session in which every other net is special wiring, and only
+       their wiring is spliced back.
+     - ``frozen`` with ``base_layers`` and goals of zero on cells added,
+       removed, moved and resized
+   * - H7
+     - A ``dont_touch`` spare flop stops the tree builder.
+     - medium
+     - Spare gates and tie cells are kept from repair, spare flops are not.
+       Each stage's report prints the spares' connections as a checksum.
+     - the stage reports of release 1.2 (spares-1)
+   * - H8
+     - The nearest clock leaf to a spare flop may be a gated leaf of another
+       register bank, whose gate is closed at the new register's loads.
+     - high
+     - Each new flop takes the leaf of the nearest chain flop whose way back
+       to the clock port passes buffers and inverters only.
+     - the leaves named in run record eco-1.2.1, and ``equiv``
+   * - H9
+     - New flops left outside the chains break full scan while the flush
+       still passes, because the flush checks the chains that exist.
+     - high
+     - Each new flop joins the chain right after the chain flop whose leaf it
+       takes. The scan trace fails on any clocked scan flop off the chains.
+     - the scan flush on the ECO's netlist; plant ``plant-spare``
 
 Changes to the plan after the review
 ------------------------------------

@@ -513,22 +513,71 @@ The caveats of the views:
   read these very bytes. A GDS written again from the same DEF differs in its
   date.
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells (specification, Spare cells), so that a late
+functional change can be made in the metal layers alone, with every base mask
+as released. Release 1.2.1 makes one such change on release 1.2, and its
+scripts are the method for the next:
+
+1. The frozen release's RTL, testbench and scripts are left as they are, so
+   that ``make`` rebuilds its database. The change goes into ``eco/`` as a
+   patch of ``rtl/`` and ``tb/`` (``make eco-src`` applies it to a copy in
+   ``build/gisors_cabac_eco/src``), and the patched copy is synthesized
+   (``make eco-synth``). The testbench hunks only add checks, except for
+   constants that the change itself alters.
+2. The change's logic is written once more as a small module cut at nets that
+   the routed layout already has: flop outputs, the D nets of the registers
+   it changes, ports (``eco/axi_err_delta.sv``). Synthesis maps it onto the
+   spare kinds alone, with no net driving more than three inputs (``make
+   eco-delta``). Logic is best merged where slack is large: AXI_ERR is merged
+   into the cfg side's read data, a core cycle after the core's response,
+   because the core's own read mux had about 45 ps left at SS and the spares
+   stand up to 30 um apart.
+3. ``flow/gisors_cabac/eco_bind.tcl`` binds each gate and flop to the nearest
+   free spare of its kind (``build/gisors_cabac_eco/binding.csv``). A new
+   flop takes the clock leaf and scan enable of the nearest chain flop whose
+   way back to ``core_clk`` passes buffers and inverters only, so no clock gate
+   closes it, and it joins the chain right after that flop. Spare buffers, or
+   pairs of spare inverters, then serve as repeaters on every net of the
+   change whose loads see more than the slew limit at SS on placement
+   parasitics (``eco_repeat.tcl``).
+4. ``flow/gisors_cabac/eco_route.tcl`` routes the touched nets in a scratch
+   session from the bound DEF, in which every other net is special wiring,
+   and ``eco_splice.py`` puts their wiring alone into the bound DEF. No
+   neighbour or clock trunk moves, and fill and taps stay. Where the router
+   leaves violations, the spares next to them are left out and the binding
+   and routing run again, at most three times.
+5. The flow's final report and GDS run on the result as its variant ``eco``,
+   and ``signoff/gisors_cabac_eco.toml`` judges it: ``frozen`` against the
+   release's DEF with its base layers kept, goals of zero on cells added,
+   removed, moved and resized, ``equiv`` against the patched synthesis and
+   ``rtl`` against the patched RTL, with every other check of the top.
+
+The scan flush (``make scan-flush-eco``) and flat timing (``make
+flat-timing-eco``) run on the ECO's netlist as on the base's. Where a change
+needs a kind or a distance that the spares lack, it is not metal-only, and
+the answer is a new spare plan in the base layers, released as such.
+
 What was run and what was not
 -----------------------------
 
-Release 1.1.1 was built and judged by one ``make signoff`` in a fresh clone of
-commit 930208e (make-signoff-7): the sign-off command ran whole at both levels
-with the current bump map, and its power and drop checks ran again with the
-north row off. Our own checks ran beside them: flat timing in every mode and
-corner, the routed targets with the bump map, the scan flush, the header write,
-the power intent check and the hand-off SDC check, and all passed. Its layouts
-and sign-off figures equal those of release 1.1 (make-signoff-6, commit
-0673643), which the figures above name; there the hand-off SDC check missed in
-the scan shift mode, as the clock gates' views left the tiles' clocks without
-a rising edge in OpenSTA. The tiles' SRAMs are clocked about
-85 ps ahead of the flops at SS on purpose, so the skew figures count the flops.
-The design is not signed off, and its open items are listed in Gisors-CABAC,
-section Status.
+Release 1.2 was built and judged by one ``make signoff`` in a fresh clone of
+commit bf32e52 (make-signoff-9): the sign-off command ran whole at both levels,
+its power and drop checks ran again with the north row off, and our own
+checks ran beside them: flat timing in every mode and corner, the routed
+targets with the bump map, the scan flush, the header write, the power intent
+check, each check's planted fault, the hand-off views and the hand-off SDC
+check. All 15 steps passed. The tiles' SRAMs are clocked about 85 ps ahead of
+the flops at SS on purpose, so the skew figures count the flops.
+
+The metal revision of release 1.2.1 was made and judged in the working build,
+on layouts equal byte for byte to make-signoff-9's (run eco-1.2.1): the ECO's
+sign-off configuration in both power states, the scan flush and flat timing
+of the ECO's top, and its hand-off views. No fresh clone of the revision has
+run ``make signoff`` with these steps. The design is not signed off, and its
+open items are listed in Gisors-CABAC, section Status.
 
 Capture in scan, the north rail's power-up in simulation, leakage and
 behaviour with the north rail off, current density, crosstalk, DRC on the

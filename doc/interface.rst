@@ -412,7 +412,7 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4342_0001
+     - 0x4342_0001; 0x4342_0002 in the metal revision
    * - 0x004
      - ``CTRL``
      - WO
@@ -457,6 +457,11 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
      - ``HDR_LENGTH``
      - RO
      - header length after emulation prevention, bytes
+   * - 0x034
+     - ``AXI_ERR``
+     - RO, metal revision only
+     - bits 1:0 ``bresp`` and bits 7:4 ``bid`` of the write response that
+       set ``axi_error``; zero while ``axi_error`` is clear
    * - 0x100 + 4i
      - ``PREFIX[i]``
      - RW, slice parameter
@@ -478,6 +483,27 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
      - ``SUB_LENGTH[k]``
      - RO
      - substream length after emulation prevention from the last slice
+
+The metal revision (release 1.2.1) adds ``AXI_ERR`` and changes ``ID``;
+release 1.2 reads zero at 0x034. ``AXI_ERR`` keeps the write response that
+set the ``axi_error`` event from clear: its ``bresp`` (``SLVERR``, ``DECERR``
+or ``EXOKAY``, since any code but ``OKAY`` sets the event) in bits 1:0 and its
+``bid`` in bits 7:4, the other bits zero. While the event stays set, a later
+error response changes nothing. Clearing the event (a write of 1 to
+``EVENTS`` bit 4) clears ``AXI_ERR`` in the same cycle. Where an error
+response and that clear meet in one cycle, the event stays set, as every
+event does in the cycle of its clear, so ``AXI_ERR`` keeps the response that
+it holds and the new one is not recorded. A core reset clears it. Writes to
+0x034 are ignored with ``OKAY``.
+
+For example, with ``axi_error`` clear, a response of ``SLVERR`` to a burst of
+tile 3 sets the event, and ``AXI_ERR`` then reads 0x0000_0032. A ``DECERR``
+to the header (ID 8) that follows reads nothing new. After ``EVENTS`` is
+written with 0x10, ``AXI_ERR`` reads zero until the next error response.
+
+``AXI_ERR`` and the revision's ``ID`` are sampled when the register port
+takes the core's response, one ``core_clk`` cycle after the cycle in which
+the other registers are sampled.
 
 A slice start is admitted when ``busy`` is clear, the active mask is not zero,
 and, if the mask names a north tile, the north row is on with no transition

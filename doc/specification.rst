@@ -742,7 +742,16 @@ Power grid. The tiles have M1/M2 rails, M5 straps at 2.7 um and M6 straps at
 5.4 um, with the supply pins on M6, and the M5 straps over each SRAM join its
 M4 rails. At the platform's 5.4 um M5 pitch the tile's static drop was 0.43%,
 over its 0.4% share, because each rail's V2 to V4 via stack to M5 carried too
-much current; at 2.7 um it is 0.18% (runs tile-signoff-1 and tile-signoff-3). At
+much current; at 2.7 um it is 0.18% (runs tile-signoff-1 and tile-signoff-3).
+A stack stands wherever an M5 strap crosses a row, so no point of a row is
+farther than 1.35 um from a stack of each rail, except where a row ends short
+of the next strap. Such row ends, beside the SRAMs, get a placement blockage
+after the grid is built (``flow/cabac_tile/rail_reach.tcl``, 550 um of row in
+all), and filler cells alone stand there. In the channel between the two west
+columns of SRAMs the rows ended 2.45 um past the last VSS stack. A leaf clock
+buffer there gave the tile's worst drop in release 1.1 (0.27%), and once the
+spare cells moved it to the very end of the row, 0.32%, over the share. With
+the blockages the drop is 0.20% on both rails (run record spares-1). At
 the top, VDD of the north tiles is joined to ``VDD_SW``. M7 straps (0.544 um
 every 5.4 um) cross every tile and join its M6 straps to the mesh. At 10.8 um
 they held a third of the north row's drop. The M8 and M9 mesh has 1.6 um straps
@@ -966,8 +975,53 @@ level's placed cells.
      - 1.22%
      - 19.5 um
 
+.. figure:: images/tile_spares.png
+   :width: 320
+
+   The tile's spare groups (red) with a ring of 25 um around each, over the
+   SRAMs (blue) and the other cells (grey), from release 1.2's layout (run
+   make-signoff-9, ``make pictures``).
+
+.. figure:: images/top_spares.png
+   :width: 480
+
+   The top's spare groups in two lines along the spine between the tiles.
+
 A change is made by reconnecting spares in the metal layers. How it is mapped,
 bound and routed is given in the integration notes.
+
+Metal revision
+--------------
+
+Release 1.2.1 adds the read-only register ``AXI_ERR`` and the ID 0x4342_0002
+(interface specification, Registers) as a change in the metal layers alone,
+on release 1.2's routed top. The tiles are those of release 1.2.
+
+The write response of the last cycle is held in six flops beside the AXI4
+writer (``wr_error_info``, ``{bid, bresp}``), so it is the response that set
+the writer's ``wr_error`` pulse. Six more flops hold ``AXI_ERR``. Their next
+state is the next state of ``EVENTS`` bit 4 ANDed with the held value while
+the event is set, or with the writer's word while it is clear, which gives
+the capture, the hold, the clear and the reset of the interface
+specification with no logic of their own. Both sets of flops run on leaves of
+``core_clk`` that no clock gate feeds. The register is read at the register
+port's cfg side, where the read data register takes the core's word: the core
+answers zero at 0x034 and 0x4342_0001 at 0x000, so ``AXI_ERR`` is merged in
+by OR and the ID's bits 1:0 are set to 10 there. Merging it into the core's
+read mux instead cost up to 247 ps of setup at SS, because that path had
+little slack left, while the cfg side has a full core cycle from the core's
+response.
+
+The change's logic (``eco/axi_err_delta.sv``) maps onto 51 spare gates (14
+inverters, 14 NAND2, 15 NOR2 and 8 OAI22, with no net driving more than three
+inputs), 12 spare flops and 18 spare buffers: four as input buffers of the
+``bid`` inputs, which release 1.2 leaves unread, and 14 as repeaters where
+the change's nets ran over the slew limit. They come from 14 of the spine's
+groups, most from the four next to the register port (run record eco-1.2.1).
+The ``bid`` flops stand three quarters of the way from the ports to the
+writer, so the wire gives their inputs the hold delay at FF that no new delay
+cell may give. The RTL of the revision is the frozen RTL
+with the patch in ``eco/``.
 
 Verification
 ------------

@@ -34,7 +34,9 @@ legalization and move once more where later cells are legalized beside them
 (the tile after the tree, the top after the repairs on global routes), and
 stay from there to the end.
 
-The stage check for CI (unclocked pins, ``check_setup``) listed the 36 spare
+No sign-off check flagged the spares: structure, equiv, rtl, crossings,
+electrical and slack passed at both levels with no entry for them, as the
+command's help says. The stage check for CI (unclocked pins, ``check_setup``) listed the 36 spare
 flops of the tile as unclocked. It now passes a flop whose ``CLK`` is on a tie
 cell and fails on any other; a planted cut clock is seen to fail it. The scan
 trace counts spare flops apart and fails on a spare flop with a clock

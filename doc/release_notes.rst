@@ -1,0 +1,154 @@
+Release notes
+=============
+
+Each release below is a commit whose fresh clone ran ``make signoff``, which
+rebuilds both levels to GDS and runs the sign-off command and our own checks.
+No release is signed off: the tile's sign-off ends OPEN on its mutant score
+and the top's on its level check, which waits for the tile's PASS (see the
+README). The run records in ``runs/`` give the details of each run named
+here.
+
+Main figures
+------------
+
+Setup slack is at SS and hold slack at FF, from sign-off at each level and
+from our flat timing over both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1 and 1.1.1
+     - 1.2
+     - 1.2.1 (ECO)
+   * - run
+     - make-signoff-3
+     - make-signoff-6, make-signoff-7
+     - make-signoff-9
+     - eco-1.2.1 (working build)
+   * - tile setup and hold
+     - +35.0 and +8.4 ps
+     - +52.8 and +4.7 ps
+     - +113.8 and +7.3 ps
+     - the tile of 1.2
+   * - top setup and hold
+     - +60.3 and +8.1 ps
+     - +46.3 and +5.5 ps
+     - +67.3 and +6.6 ps
+     - +65.9 and +6.0 ps
+   * - flat setup and hold
+     - +24.5 and +8.0 ps
+     - +8.1 and +5.5 ps
+     - +66.0 and +5.4 ps
+     - +66.4 and +5.4 ps
+   * - hold-repair cells, tile and top
+     - 3,000 and 5,697
+     - 208 and 1,070
+     - 212 and 961
+     - as 1.2
+   * - cells as placed, both levels
+     - 232,156
+     - 205,245
+     - 208,257
+     - as 1.2
+   * - spare cells, tile and top
+     - none
+     - none
+     - 207 and 644
+     - 83 of the top's used
+   * - tile drop, VDD and VSS (share 0.3%)
+     - not kept
+     - 0.26% and 0.27%
+     - 0.198% and 0.195%
+     - the tile of 1.2
+   * - top drop, worst rail (share 2.1%)
+     - not kept
+     - VSS 1.72%
+     - VSS 1.73%
+     - VSS 1.73%
+   * - power at the workload, block
+     - 154.1 mW
+     - 153.6 mW
+     - 153.9 mW
+     - 153.9 mW
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the metal revision of release 1.2: the read-only register
+``AXI_ERR`` at 0x034 and the ID 0x4342_0002 (interface specification,
+Registers), made on release 1.2's routed top with no cell added, removed,
+moved or resized (specification, Metal revision, and run record eco-1.2.1).
+The frozen RTL, testbench, model and scripts are release 1.2's; the change is
+the patch in ``eco/``. The ECO's logic maps onto 51 spare gates, 12 spare flops
+and 20 spare buffers, routed with every other net held. Its sign-off
+configuration ends SIGNOFF OPEN on the level check alone, with ``frozen``
+finding no cell added, removed, moved or resized and the base layers, pins,
+pin order, outline, M8 and M9 as in release 1.2, and ``equiv`` and ``rtl``
+proving the netlist equal to the patched synthesis and RTL. The ECO was made
+and judged in the working build, on layouts equal to those of make-signoff-9;
+no fresh clone of the revision has run ``make signoff`` with its steps, so
+release 1.2.1 has no tag.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit bf32e52, tagged ``v1.2``. It adds spare cells to both
+levels, so that a late functional change can be made in the metal layers
+alone: groups of 23 cells (four scan flops, NAND2, NOR2, inverters, AOI22,
+OAI22, XOR2, buffers and a tie cell) after global placement, 9 in the tile
+and 28 along the top's spine, within 24.3 um and 19.5 um of every row point
+and 1.2% of each level's placed cells (specification, Spare cells). No chain
+now ends on a synchronizer's stage or on a register with more than 8 loads, so
+the top's worst path is no longer ``scan_out[14]``, which the tile had tapped
+off its reset tree. The spares pushed a leaf clock buffer to the end of the
+rows in the channel between the tile's west SRAM columns, 2.45 um past the
+last via stack, and the tile's drop to 0.32%; row ends beyond the straps'
+reach are now blocked for placement, and the drop is 0.20% (run record
+spares-1, review rows H1, H3 and H10). The RTL, testbench, cases and model are
+those of release 1.1.1. A fresh clone ran ``make signoff`` at eight sign-off cores, and all 15
+steps passed in 110 minutes (make-signoff-9).
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 930208e, tagged ``v1.1.1``. It mends the hand-off SDC
+check of release 1.1, which missed in ``scan_shift``. The tiles' clocks leave
+the top through the kit's clock gates, whose views give a conditional falling
+arc from CLK to GCLK that a held test enable selects in OpenSTA, so no rising
+edge reached the tiles and every port path through them went untimed. The
+hand-off SDCs and their check now read the kit's sequential views as
+``scripts/icg_views.py`` writes them, with that arc's condition dropped, and
+the script goes to the integration team with the hand-off views (run record
+handoff-sdc-1, review row G7). Nothing that the layouts read changed.
+
+A fresh clone of 930208e ran ``make signoff`` with the sign-off runs at nine
+cores (make-signoff-7, 115 minutes), and all 15 steps passed. A fresh clone
+of tag ``v1.1.1`` ran it at the default of six sign-off cores in 130 minutes
+with the same figures (make-signoff-8). Its layouts and every sign-off figure
+equal those of release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0673643, tagged ``v1.1``. It takes back the hold-repair
+cells of release 1.0: 208 in each tile and 1,070 at the top, against 3,000
+and 5,697, so 205,245 cells are placed against 232,156 (run records route-1.1
+and hold-classes-1). A fresh clone ran ``make signoff`` at nine sign-off
+cores in 100 minutes (make-signoff-6). 14 of its 15 steps passed: the
+hand-off SDC check failed in ``scan_shift``, which release 1.1.1 mends. The
+tile's setup slack fell from +114.9 ps to +52.8 ps and the top's from
++102.5 ps to +46.3 ps when the hold buffers left the stages before the
+post-route ECO. The tile's drop rose from 0.14% to 0.26% (VDD) and 0.27%
+(VSS), with its worst point in the channel between the input FIFO's regfile
+and context bank 1's regfile.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e97967c, tagged ``v1.0``. It was the first release in
+which ``make signoff`` from a fresh clone rebuilt both levels to GDS and ran
+every check (make-signoff-3, 88 minutes at nine sign-off cores and 146 at
+six). Hold repair ran in every stage, which took 3,000 cells in each tile
+and 5,697 at the top.
