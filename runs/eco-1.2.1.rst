@@ -286,6 +286,15 @@ found ``s_axil_rdata`` bits 0, 1 and 4 to 7 different from the patched
 synthesis; the delta now gates its terms with that reset, which it takes from
 the gate that joins the reset synchronizer and the edge flag.
 
+Rebuilt from a clone
+--------------------
+
+A fresh clone of commit f7b3eb3, given make-signoff-9's build folder, ran
+``make layout-eco`` at four threads in 8.7 minutes. It rebuilt the top from
+its committed files, with a DEF equal byte for byte to make-signoff-9's, and
+then the ECO, whose DEF equals this run's byte for byte. The ECO's sign-off
+was not run again there.
+
 Not checked
 -----------
 

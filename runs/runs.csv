@@ -121,3 +121,4 @@ spares-1,2026-12-22,63d7f2b,both,make signoff steps with --record,67.3,,6.6,0,0,
 make-signoff-9,2026-12-22,bf32e52,both,make signoff,67.3,,6.6,0,0,,208257,release 1.2 (tag v1.2): make signoff in a fresh clone at eight sign-off cores in 110 min: 15 of 15 steps; tile OPEN on mutants; top OPEN on levels; DEFs equal spares-1's; hand-off SDC check within 1.8 ps of sign-off
 ci-11,2026-12-22,8d79a96,both,ci,,,,,,,,make ci CI_JOBS=3 from an empty build folder in a fresh clone with an empty HOME beside the ECO's sign-off run: all twelve steps passed in 16:03
 eco-1.2.1,2026-12-22,8d79a96,top,metal-only ECO and its sign-off,65.9,,6.0,0,0,,,release 1.2.1 in the working build on make-signoff-9's layouts: 51 spare gates 12 flops 20 buffers; frozen 0 cells added removed moved resized with base layers pins outline M8 M9 kept; equiv and rtl pass; SIGNOFF OPEN on levels (29 pass); flat +66.4/+5.4 ps; no fresh-clone run
+eco-check,2026-12-22,f7b3eb3,top,make layout-eco in a fresh clone,,,,,,,,with make-signoff-9's build copied in: the top rebuilt with a DEF equal to make-signoff-9's and the ECO's DEF equal to eco-1.2.1's byte for byte in 8.7 min; sign-off not run there
