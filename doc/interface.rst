@@ -309,7 +309,7 @@ and a dynamic range of 15 bits:
 EGk): while v >= 2^k, emit a one, subtract 2^k from v and add one to k; then
 emit a zero and the k low bits of v, most significant first.
 
-``QP_DELTA`` with value d: a = |d| is coded as cu_qp_delta_abs, a prefix of
+``QP_DELTA`` with value d: a = ``|d|`` is coded as cu_qp_delta_abs, a prefix of
 min(a, 5) ones followed by a zero when a < 5, each prefix bin context-coded in
 kind ``DELTA_QP`` with ctx_inc 0 for the first bin and 1 for the others; when
 a >= 5 the suffix is EG0 of a - 5 in bypass bins. When a > 0,
