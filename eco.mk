@@ -21,7 +21,7 @@ ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(TILE_ABSTRACT)/cabac_tile.lef
 
 .PHONY: eco-src eco-synth eco-delta eco-bind eco-route eco-finish layout-eco signoff-eco signoff-eco-north-off \
-  scan-flush-eco flat-timing-eco handoff-eco
+  scan-flush-eco flat-timing-eco handoff-eco handoff-sdc-check-eco
 
 # Patched copy of the RTL and testbench, with a design description that names it
 eco-src: $(ECO_SRC)/design.json
@@ -148,3 +148,11 @@ handoff-eco: layout-eco build/signoff/gisors_cabac_eco/report.json build/signoff
 	python3 scripts/handoff_changes.py $(ECO_HANDOFF)/MANIFEST.csv --against $(HANDOFF)/MANIFEST.csv \
 	  --label 'release 1.2' > $(ECO_HANDOFF)/CHANGES.csv
 	grep -v ',same$$' $(ECO_HANDOFF)/CHANGES.csv
+
+# Port timing of the ECO's hand-off views alone, at SS, TT and FF in each mode, against the ECO's sign-off run
+# and the committed SDCs, as handoff-sdc-check does for release 1.2's
+handoff-sdc-check-eco: handoff-eco
+	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF=$(ECO_HANDOFF) TOP_SIGNOFF=build/signoff/gisors_cabac_eco \
+	  NORTH_OFF_SIGNOFF=build/signoff/gisors_cabac_eco_north_off HANDOFF_TOP_WORK=$(ECO_WORK) \
+	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) UPF_ODB=$(ECO_RESULTS)/6_final.odb UPF_WORK=$(ECO_WORK)/upf_check \
+	  UPF_LOG=$(ECO_WORK)/upf_check/upf_check.log
