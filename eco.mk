@@ -21,7 +21,7 @@ ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(TILE_ABSTRACT)/cabac_tile.lef
 
 .PHONY: eco-src eco-synth eco-delta eco-bind eco-route eco-finish layout-eco signoff-eco signoff-eco-north-off \
-  scan-flush-eco flat-timing-eco handoff-eco handoff-sdc-check-eco
+  scan-flush-eco flat-timing-eco handoff-eco handoff-sdc-check-eco flat-clock-eco
 
 # Patched copy of the RTL and testbench, with a design description that names it
 eco-src: $(ECO_SRC)/design.json
@@ -134,6 +134,17 @@ flat-timing-eco: $(SRAM_LIBS) layout-eco
 	python3 flow/gisors_cabac/flat_timing.py run --router "$(ROUTER)" --flow-home $(FLOW_HOME) \
 	  --sram-views $(abspath build/views) --top-signoff build/signoff/gisors_cabac_eco --top-results $(ECO_RESULTS) \
 	  --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --out $(ECO_WORK)/flat_timing
+
+# Clock arrival at every flop of the ECO's top and the routed tiles, flat at SS and FF, as flat-clock-top
+flat-clock-eco: layout-eco
+	mkdir -p $(ECO_WORK)/flat
+	for corner in ss ff; do \
+	  CORNER=$$corner TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TOP_SDC) \
+	    SRAM_VIEWS=$(abspath build/views) REPORT=$(ECO_WORK)/flat/flat_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) -log $(ECO_WORK)/flat/flat_$$corner.log flow/gisors_cabac/flat_clock.tcl > /dev/null || exit 1; \
+	done
+	grep -h -e corner -e flops -e wns -e 'clk pin' $(ECO_WORK)/flat/flat_ss.log $(ECO_WORK)/flat/flat_ff.log
 
 # Hand-off views of the metal revision, from the ECO's database and sign-off runs, with a list of the files
 # that differ from release 1.2's hand-off views
