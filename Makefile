@@ -516,7 +516,8 @@ build/steps/signoff/%.pass: %
 
 SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
   scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check \
-  layout-eco signoff-eco signoff-eco-north-off scan-flush-eco flat-timing-eco handoff-eco
+  layout-eco signoff-eco signoff-eco-north-off scan-flush-eco flat-timing-eco flat-clock-eco handoff-eco \
+  handoff-sdc-check-eco
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
