@@ -1014,8 +1014,8 @@ response.
 
 The change's logic (``eco/axi_err_delta.sv``) maps onto 51 spare gates (14
 inverters, 14 NAND2, 15 NOR2 and 8 OAI22, with no net driving more than three
-inputs), 12 spare flops and 18 spare buffers: four as input buffers of the
-``bid`` inputs, which release 1.2 leaves unread, and 14 as repeaters where
+inputs), 12 spare flops and 20 spare buffers: four as input buffers of the
+``bid`` inputs, which release 1.2 leaves unread, and 16 as repeaters where
 the change's nets ran over the slew limit. They come from 14 of the spine's
 groups, most from the four next to the register port (run record eco-1.2.1).
 The ``bid`` flops stand three quarters of the way from the ports to the

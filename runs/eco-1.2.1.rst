@@ -87,7 +87,7 @@ right after it. The shift links were timed at FF in ``scan_shift``.
      - spare
      - clock leaf
      - after
-     - hold into SI, FF, scan_shift
+     - hold into SI, FF, scan_shift (our session)
    * - ``AXI_ERR[0]``
      - g06 flop 2
      - ``clknet_leaf_233_core_clk``
@@ -204,15 +204,18 @@ Timing
    * - flat setup and hold, SS, TT and FF, every mode
      - +66.0 and +5.4 ps
      - +66.4 and +5.4 ps
-   * - worst setup into an ``AXI_ERR`` flop, SS
+   * - worst setup into a new flop's D, SS, sign-off (our session)
      - none
-     - +32.9 ps (from ``u_regs.cmd_valid``, through ``EVENTS`` bit 4)
-   * - worst hold into a new flop's D, FF, ``scan_shift``
+     - +77.2 ps (+27.4 ps): ``AXI_ERR[2]`` from ``u_regs.cmd_valid``,
+       through ``EVENTS`` bit 4
+   * - worst hold into a new flop's D, FF, sign-off (our session)
      - none
-     - +62.8 ps (``bid[2]``)
-   * - worst hold on a new shift link, FF, ``scan_shift``
+     - +25.3 ps (+26.3 ps): ``AXI_ERR[1]`` from the ``bresp[1]`` flop; the
+       ``bid`` flops +64.6 ps (+64.4 ps) in ``scan_shift``
+   * - worst hold on a new shift link, FF, ``scan_shift``, sign-off (our
+       session)
      - none
-     - +15.5 ps
+     - +14.9 ps (+15.4 ps), into ``bid[0]``
    * - drop, VDD, ``VDD_SW`` and VSS, all tiles on
      - 1.39%, 1.57%, 1.73%
      - 1.39%, 1.57%, 1.73%
@@ -223,10 +226,17 @@ Timing
      - 153.9 and 153.0 mW
      - 153.9 and 153.1 mW
 
+Our session (``links_*.txt``) times the new flops on the router's
+extraction, sign-off on its own; sign-off's figures come from its timing
+tables of the ECO's run. The three rows above were corrected from these
+outputs, which make-signoff-10 wrote again equal to this run's: an earlier
+text of this record gave +32.9, +62.8 and +15.5 ps, which no kept output
+shows.
+
 The first binding placed the ``bid`` flops by the east ports; their inputs
 then missed hold at FF by up to 37.5 ps, because nothing but a short wire lay
 between the port and the flop. Halfway to the writer left -0.5 ps in
-``scan_shift``; three quarters of the way leaves +62.8 ps. Before the
+``scan_shift``; three quarters of the way leaves +64.6 ps. Before the
 repeaters, sign-off read 33 pins over the slew limit (worst 0.442 ns at a
 ``bid`` buffer on a 220 um port net); with repeaters aimed at 0.25 ns on
 placement parasitics it read 7 pins at 0.254 to 0.265 ns, and at 0.225 ns

@@ -122,3 +122,7 @@ make-signoff-9,2026-12-22,bf32e52,both,make signoff,67.3,,6.6,0,0,,208257,releas
 ci-11,2026-12-22,8d79a96,both,ci,,,,,,,,make ci CI_JOBS=3 from an empty build folder in a fresh clone with an empty HOME beside the ECO's sign-off run: all twelve steps passed in 16:03
 eco-1.2.1,2026-12-22,8d79a96,top,metal-only ECO and its sign-off,65.9,,6.0,0,0,,,release 1.2.1 in the working build on make-signoff-9's layouts: 51 spare gates 12 flops 20 buffers; frozen 0 cells added removed moved resized with base layers pins outline M8 M9 kept; equiv and rtl pass; SIGNOFF OPEN on levels (29 pass); flat +66.4/+5.4 ps; no fresh-clone run
 eco-check,2026-12-22,f7b3eb3,top,make layout-eco in a fresh clone,,,,,,,,with make-signoff-9's build copied in: the top rebuilt with a DEF equal to make-signoff-9's and the ECO's DEF equal to eco-1.2.1's byte for byte in 8.7 min; sign-off not run there
+ci-12,2026-12-22,d347961,both,ci,,,,,,,,make ci CI_JOBS=1 from an empty build folder in a fresh clone with an empty HOME beside make-signoff-10: all twelve steps passed in 42:45
+make-signoff-10,2026-12-22,d347961,both,make signoff,65.9,,6.0,0,0,,208257,release 1.2.1 (tag v1.2.1): make signoff in a fresh clone at twelve sign-off cores in 157 min: 21 of 21 steps with the ECO's; base DEFs equal make-signoff-9's and the ECO's DEF eco-1.2.1's; every sign-off figure the same; gisors_cabac_eco OPEN on levels (29 pass)
+handoff-sdc-eco-1,2026-12-22,31a89c7,top,make handoff-sdc-check-eco,,,,,,,,in make-signoff-10's clone after its run: the ECO's hand-off SDCs on its hand-off views within 1.2 ps of the ECO's sign-off run and 2.2 ps of the committed SDCs at SS TT FF in every mode; passed in 6.9 min
+flat-clock-eco-1,2026-12-22,a981bc6,top,make flat-clock-eco,,,,,,,,in make-signoff-10's clone: the ECO's top and routed tiles flat at SS and FF; latest arrival 464.9 ps (463.8 in 1.2) and 453.7 ps through the divider (451.2); spread 56.9 ps over 43925 flops and 31.7 ps in a tile
