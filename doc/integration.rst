@@ -572,12 +572,16 @@ check, each check's planted fault, the hand-off views and the hand-off SDC
 check. All 15 steps passed. The tiles' SRAMs are clocked about 85 ps ahead of
 the flops at SS on purpose, so the skew figures count the flops.
 
-The metal revision of release 1.2.1 was made and judged in the working build,
-on layouts equal byte for byte to make-signoff-9's (run eco-1.2.1): the ECO's
-sign-off configuration in both power states, the scan flush and flat timing
-of the ECO's top, and its hand-off views. No fresh clone of the revision has
-run ``make signoff`` with these steps. The design is not signed off, and its
-open items are listed in Gisors-CABAC, section Status.
+Release 1.2.1 was built and judged by one ``make signoff`` in a fresh clone
+of commit d347961 (make-signoff-10): release 1.2's 15 steps on layouts equal
+byte for byte to make-signoff-9's, then the metal revision on the routed top,
+the ECO's sign-off configuration in both power states, the scan flush and
+flat timing of the ECO's top, and its hand-off views. All 21 steps passed.
+The hand-off SDC check of the revision's views and its flat clock ran
+after it, in the same clone (``make handoff-sdc-check-eco`` and ``make
+flat-clock-eco``, runs handoff-sdc-eco-1 and flat-clock-eco-1). The design is
+not signed off, and its open items are listed in Gisors-CABAC, section
+Status.
 
 Capture in scan, the north rail's power-up in simulation, leakage and
 behaviour with the north rail off, current density, crosstalk, DRC on the

@@ -26,7 +26,7 @@ from our flat timing over both levels.
      - make-signoff-3
      - make-signoff-6, make-signoff-7
      - make-signoff-9
-     - eco-1.2.1 (working build)
+     - make-signoff-10, eco-1.2.1
    * - tile setup and hold
      - +35.0 and +8.4 ps
      - +52.8 and +4.7 ps
@@ -87,9 +87,15 @@ configuration ends SIGNOFF OPEN on the level check alone, with ``frozen``
 finding no cell added, removed, moved or resized and the base layers, pins,
 pin order, outline, M8 and M9 as in release 1.2, and ``equiv`` and ``rtl``
 proving the netlist equal to the patched synthesis and RTL. The ECO was made
-and judged in the working build, on layouts equal to those of make-signoff-9;
-no fresh clone of the revision has run ``make signoff`` with its steps, so
-release 1.2.1 has no tag.
+and judged first in the working build (eco-1.2.1).
+
+Release 1.2.1 is commit d347961, tagged ``v1.2.1``. A fresh clone of it ran
+``make signoff`` at twelve sign-off cores, which rebuilt release 1.2's
+layouts equal byte for byte to make-signoff-9's, made the revision on them
+with a DEF equal to eco-1.2.1's, and judged both: all 21 steps passed in 157
+minutes, and every figure of the five sign-off reports equals that of
+make-signoff-9 or eco-1.2.1 (make-signoff-10). The RTL, testbench, cases,
+model, constraints and the tile's flow are release 1.2's.
 
 Release 1.2
 -----------
