@@ -126,3 +126,4 @@ ci-12,2026-12-22,d347961,both,ci,,,,,,,,make ci CI_JOBS=1 from an empty build fo
 make-signoff-10,2026-12-22,d347961,both,make signoff,65.9,,6.0,0,0,,208257,release 1.2.1 (tag v1.2.1): make signoff in a fresh clone at twelve sign-off cores in 157 min: 21 of 21 steps with the ECO's; base DEFs equal make-signoff-9's and the ECO's DEF eco-1.2.1's; every sign-off figure the same; gisors_cabac_eco OPEN on levels (29 pass)
 handoff-sdc-eco-1,2026-12-22,31a89c7,top,make handoff-sdc-check-eco,,,,,,,,in make-signoff-10's clone after its run: the ECO's hand-off SDCs on its hand-off views within 1.2 ps of the ECO's sign-off run and 2.2 ps of the committed SDCs at SS TT FF in every mode; passed in 6.9 min
 flat-clock-eco-1,2026-12-22,a981bc6,top,make flat-clock-eco,,,,,,,,in make-signoff-10's clone: the ECO's top and routed tiles flat at SS and FF; latest arrival 464.9 ps (463.8 in 1.2) and 453.7 ps through the divider (451.2); spread 56.9 ps over 43925 flops and 31.7 ps in a tile
+make-signoff-11,2026-12-22,4f33e3b,both,make signoff,65.9,,6.0,0,0,,208257,make signoff in a fresh clone at fourteen sign-off cores with the ECO's flat clock and hand-off SDC check among its steps: 23 of 23 in 180 min; every figure of the five sign-off reports equal to make-signoff-10's; hand-off SDC check of the ECO passes; no tag
