@@ -478,7 +478,7 @@ pictures: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log
 # Hand-off views
 include handoff.mk
 
-# Metal-only ECO of release 1.2.1
+# The metal-only ECO's method, for a change on the routed top
 include eco.mk
 
 # ---------------------------------------------------------------------------
@@ -515,9 +515,7 @@ build/steps/signoff/%.pass: %
 	@date +%s > $@
 
 SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check \
-  layout-eco signoff-eco signoff-eco-north-off scan-flush-eco flat-timing-eco flat-clock-eco handoff-eco \
-  handoff-sdc-check-eco
+  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
@@ -627,7 +625,7 @@ plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants
 # Stage checks and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-function-eco ci-tile-flow ci-equivalence ci-header \
+.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-tile-flow ci-equivalence ci-header \
   ci-early ci-early-tile ci-early-top ci-targets ci-coverage ci-coverage-top ci-coverage-tile
 
 # The placed tile in both modes: names that match nothing, untimed endpoints, macro placement, supply pins
@@ -654,7 +652,7 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 
 # Steps run side by side in CI_JOBS jobs of at most three cores each, which keeps CI within the machine's 15
 # cores. The longest steps are listed first, so that they start first.
-CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function ci-function-eco \
+CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function \
   ci-fourstate ci-header ci-unit ci-model
 CI_JOBS = 5
 CI_CORES = FLOW_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=2 SIGNOFF_CORES=3
@@ -681,10 +679,6 @@ ci-function:
 	$(SIGNOFF) signoff/cabac_tile.toml --only lock,design,bench --out build/signoff/function_cabac_tile; \
 	tile=$$?; \
 	test $$top -eq 0 && test $$tile -eq 0
-
-# The metal revision's RTL and testbench, from the patch in eco/
-ci-function-eco: eco-src
-	$(SIGNOFF) signoff/gisors_cabac_eco.toml --only lock,design,bench --out build/signoff/function_gisors_cabac_eco
 
 ci-tile-flow: place-tile check-stage-tile check-stage-plant
 

@@ -1,15 +1,25 @@
-# Metal-only ECO of release 1.2.1 on the routed top of release 1.2: AXI_ERR and ID 0x4342_0002
-# The RTL, testbench and scripts of release 1.2 stay as they are, so make rebuilds its database. The change
-# lives in eco/: a patch that make applies to a copy of rtl/ and tb/, and the change's logic cut at the
-# base design's nets. The ECO binds that logic to spares of the routed top, routes the touched nets with
-# every other wire held, and writes a flow variant (eco) from which the final report and GDS are made.
+# Metal-only ECO on the routed top: the method of release 1.2.1's change (AXI_ERR and ID 0x4342_0002), which
+# has since been folded into the RTL and testbench. It last ran at tag v1.2.1, whose eco/ folder and sign-off
+# configurations hold that change. The next metal change on the routed top gives it the change's own files:
+#   make layout-eco ECO_PATCH=FILE ECO_DELTA=FILE.sv ECO_DELTA_SDC=FILE.sdc ECO_DELTA_TOP=MODULE
+# ECO_PATCH applies to rtl/ and tb/, and the delta is the change's logic cut at the routed design's nets. The
+# method binds that logic to spares of the routed top, routes the touched nets with every other wire held,
+# and writes a flow variant (eco) from which the final report and GDS are made. Its sign-off takes a
+# configuration of the change's own, with a [frozen] table on the routed top's DEF.
+
+ECO_METHOD_TARGETS = eco-src eco-synth eco-delta eco-bind eco-route eco-finish layout-eco scan-flush-eco \
+  flat-timing-eco flat-clock-eco
+ifneq ($(filter $(ECO_METHOD_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(and $(ECO_PATCH),$(ECO_DELTA),$(ECO_DELTA_SDC),$(ECO_DELTA_TOP)),)
+$(error the metal-only ECO needs ECO_PATCH, ECO_DELTA, ECO_DELTA_SDC and ECO_DELTA_TOP, the change's own files)
+endif
+endif
 
 ECO_WORK = $(abspath build/gisors_cabac_eco)
 ECO_SRC = $(ECO_WORK)/src
 ECO_SYNTH = $(ECO_WORK)/synth
 ECO_RESULTS = $(TOP_WORK)/results/asap7/gisors_cabac/eco
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_PATCH = eco/axi_err.patch
 
 # The kinds of spare gates, as synthesis may use them
 SPARE_GATES = NAND2x1 NOR2x1 INVx1 AOI22x1 OAI22x1 XOR2x1 BUFx2
@@ -20,8 +30,7 @@ ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TILE_ABSTRACT)/cabac_tile.lef
 
-.PHONY: eco-src eco-synth eco-delta eco-bind eco-route eco-finish layout-eco signoff-eco signoff-eco-north-off \
-  scan-flush-eco flat-timing-eco handoff-eco handoff-sdc-check-eco flat-clock-eco
+.PHONY: $(ECO_METHOD_TARGETS)
 
 # Patched copy of the RTL and testbench, with a design description that names it
 eco-src: $(ECO_SRC)/design.json
@@ -46,33 +55,33 @@ $(ECO_SYNTH)/gisors_cabac.v: $(ECO_SRC)/design.json tools/synth.tcl constraints/
 	  out=$(ECO_SYNTH) blackbox=cabac_tile > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 
 # The change's logic mapped onto the spare kinds alone
-eco-delta: $(ECO_WORK)/delta/axi_err_delta.v
+eco-delta: $(ECO_WORK)/delta/delta.v
 
 $(SPARE_LIBS): scripts/spare_lib.py
 	mkdir -p $(@D)
 	python3 scripts/spare_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(basename $(@F)).lib.gz $@ \
 	  $(foreach gate,$(SPARE_GATES),--cell $(gate)_ASAP7_75t_R)
 
-$(ECO_WORK)/delta/axi_err_delta.v: eco/axi_err_delta.sv eco/axi_err_delta.sdc $(SPARE_LIBS)
+$(ECO_WORK)/delta/delta.v: $(ECO_DELTA) $(ECO_DELTA_SDC) $(SPARE_LIBS)
 	mkdir -p $(@D)
-	$(call MAP_GATES,axi_err_delta,$(SPARE_LIBS),$@,eco/axi_err_delta.sv,eco/axi_err_delta.sdc) > $(@D)/synth.log 2>&1 \
+	$(call MAP_GATES,$(ECO_DELTA_TOP),$(SPARE_LIBS),$@,$(ECO_DELTA),$(ECO_DELTA_SDC)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -oE '^ *[A-Z][A-Za-z0-9]+_ASAP7_75t_R' $@ | sort | uniq -c
 
-# Gates and flops bound to spares of release 1.2's routed top, and the touched nets routed in a scratch
+# Gates and flops bound to spares of the routed top, and the touched nets routed in a scratch
 # session with every other net held, then spliced into the bound DEF. Where the router leaves violations, the
 # spares next to them are left out and both steps run again, at most three times.
 eco-bind: $(ECO_WORK)/bound.def
 eco-route: $(ECO_WORK)/eco.def
 
-ECO_BIND = ODB=$(TOP_RESULTS)/6_final.odb DELTA=$(ECO_WORK)/delta/axi_err_delta.v OUT_DEF=$(ECO_WORK)/bound.def \
+ECO_BIND = ODB=$(TOP_RESULTS)/6_final.odb DELTA=$(ECO_WORK)/delta/delta.v OUT_DEF=$(ECO_WORK)/bound.def \
   TOUCHED=$(ECO_WORK)/touched.txt REPORT=$(ECO_WORK)/binding.csv SDC=$(TOP_SDC) SRAM_VIEWS=$(abspath build/views) \
   EXTRA_LIBS=$(TILE_ABSTRACT)/cabac_tile_ss.lib AVOID=$(ECO_WORK)/avoid.txt FLOW_HOME=$(FLOW_HOME) \
   $(ROUTER) -log $(ECO_WORK)/bind.log flow/gisors_cabac/eco_bind.tcl > /dev/null
 ECO_ROUTE = DEF=$(ECO_WORK)/bound.def TOUCHED=$(ECO_WORK)/touched.txt OUT_DEF=$(ECO_WORK)/routed_scratch.def \
   LAYERS=M2-M7 LEFS="$(ECO_LEFS)" $(ROUTER) -log $(ECO_WORK)/route.log flow/gisors_cabac/eco_route.tcl > /dev/null
 
-$(ECO_WORK)/bound.def $(ECO_WORK)/eco.def &: $(TOP_WORK)/final_timing.log $(ECO_WORK)/delta/axi_err_delta.v \
+$(ECO_WORK)/bound.def $(ECO_WORK)/eco.def &: $(TOP_WORK)/final_timing.log $(ECO_WORK)/delta/delta.v \
   flow/gisors_cabac/eco_bind.tcl flow/gisors_cabac/eco_repeat.tcl flow/gisors_cabac/eco_route.tcl \
   flow/gisors_cabac/eco_splice.py flow/gisors_cabac/eco_avoid.py $(SRAM_LIBS)
 	mkdir -p $(ECO_WORK) && rm -f $(ECO_WORK)/avoid.txt $(ECO_WORK)/eco.def && touch $(ECO_WORK)/avoid.txt
@@ -118,21 +127,16 @@ $(ECO_WORK)/links_%.txt: $(ECO_WORK)/final_timing.log flow/gisors_cabac/eco_link
 
 layout-eco: eco-finish eco-synth $(ECO_LINK_REPORTS)
 
-signoff-eco: layout-eco $(TOP_WORK)/bump_map.csv
-	$(SIGNOFF) signoff/gisors_cabac_eco.toml --out build/signoff/gisors_cabac_eco
-
-signoff-eco-north-off: layout-eco $(TOP_WORK)/bump_map.csv
-	$(SIGNOFF) signoff/gisors_cabac_eco_north_off.toml --only power,ir --out build/signoff/gisors_cabac_eco_north_off
-
 # The scan flush on the ECO's netlist, in a folder of its own
 scan-flush-eco: layout-eco finish-tile
 	$(MAKE) -C tests/scan tile top BUILD=$(abspath build/scan_eco) TILE_ODB=$(TILE_RESULTS)/6_final.odb \
 	  TOP_ODB=$(ECO_RESULTS)/6_final.odb
 
-# Flat timing of the ECO's top with the routed tiles in every mode at SS, TT and FF
+# Flat timing of the ECO's top with the routed tiles in every mode at SS, TT and FF, on the netlists and
+# parasitics of the change's sign-off run (ECO_SIGNOFF)
 flat-timing-eco: $(SRAM_LIBS) layout-eco
 	python3 flow/gisors_cabac/flat_timing.py run --router "$(ROUTER)" --flow-home $(FLOW_HOME) \
-	  --sram-views $(abspath build/views) --top-signoff build/signoff/gisors_cabac_eco --top-results $(ECO_RESULTS) \
+	  --sram-views $(abspath build/views) --top-signoff $(ECO_SIGNOFF) --top-results $(ECO_RESULTS) \
 	  --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --out $(ECO_WORK)/flat_timing
 
 # Clock arrival at every flop of the ECO's top and the routed tiles, flat at SS and FF, as flat-clock-top
@@ -145,25 +149,3 @@ flat-clock-eco: layout-eco
 	    $(ROUTER) -log $(ECO_WORK)/flat/flat_$$corner.log flow/gisors_cabac/flat_clock.tcl > /dev/null || exit 1; \
 	done
 	grep -h -e corner -e flops -e wns -e 'clk pin' $(ECO_WORK)/flat/flat_ss.log $(ECO_WORK)/flat/flat_ff.log
-
-# Hand-off views of the metal revision, from the ECO's database and sign-off runs, with a list of the files
-# that differ from release 1.2's hand-off views
-ECO_HANDOFF = build/handoff_eco
-
-handoff-eco: layout-eco build/signoff/gisors_cabac_eco/report.json build/signoff/gisors_cabac_eco_north_off/report.json \
-  $(HANDOFF)/MANIFEST.csv
-	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) TOP_SIGNOFF=build/signoff/gisors_cabac_eco \
-	  NORTH_OFF_SIGNOFF=build/signoff/gisors_cabac_eco_north_off HANDOFF_TOP_WORK=$(ECO_WORK) \
-	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) UPF_ODB=$(ECO_RESULTS)/6_final.odb UPF_WORK=$(ECO_WORK)/upf_check \
-	  UPF_LOG=$(ECO_WORK)/upf_check/upf_check.log
-	python3 scripts/handoff_changes.py $(ECO_HANDOFF)/MANIFEST.csv --against $(HANDOFF)/MANIFEST.csv \
-	  --label 'release 1.2' > $(ECO_HANDOFF)/CHANGES.csv
-	grep -v ',same$$' $(ECO_HANDOFF)/CHANGES.csv
-
-# Port timing of the ECO's hand-off views alone, at SS, TT and FF in each mode, against the ECO's sign-off run
-# and the committed SDCs, as handoff-sdc-check does for release 1.2's
-handoff-sdc-check-eco: handoff-eco
-	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF=$(ECO_HANDOFF) TOP_SIGNOFF=build/signoff/gisors_cabac_eco \
-	  NORTH_OFF_SIGNOFF=build/signoff/gisors_cabac_eco_north_off HANDOFF_TOP_WORK=$(ECO_WORK) \
-	  HANDOFF_TOP_RESULTS=$(ECO_RESULTS) UPF_ODB=$(ECO_RESULTS)/6_final.odb UPF_WORK=$(ECO_WORK)/upf_check \
-	  UPF_LOG=$(ECO_WORK)/upf_check/upf_check.log

@@ -26,7 +26,7 @@ TILE_SRAM_MW = 12
 # upf-check writes its log here (UPF_WORK of the Makefile, which is set after this file is read)
 UPF_LOG = $(abspath build/upf_check)/upf_check.log
 
-# The top's layout that the views are taken from: the base's, or the metal revision's (make handoff-eco)
+# The top's layout that the views are taken from: the base's, or a metal revision's
 HANDOFF_TOP_WORK ?= $(TOP_WORK)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 

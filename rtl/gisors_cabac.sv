@@ -195,6 +195,7 @@ module gisors_cabac
     .overflow(overflow),
     .length_mismatch(length_mismatch),
     .axi_error(axi_error),
+    .axi_error_info(wr_error_info),
     .tile_error(tile_error),
     .power_done(power_done)
   );
@@ -598,6 +599,7 @@ module gisors_cabac
   logic [15:0]  wr_hdr_strb;
   logic         wr_hdr_ready;
   logic         wr_error;
+  logic [5:0]   wr_error_info;
   logic         wr_idle;
   logic         wr_empty;
 
@@ -667,6 +669,7 @@ module gisors_cabac
     .wr_hdr_strb(wr_hdr_strb),
     .wr_hdr_ready(wr_hdr_ready),
     .wr_error(wr_error),
+    .wr_error_info(wr_error_info),
     .wr_idle(wr_idle),
     .wr_empty(wr_empty),
     .m_axi_awid(m_axi_awid),

@@ -31,6 +31,7 @@ module top_axi_writer
 
   // Status to the merger
   output logic wr_error,
+  output logic [5:0] wr_error_info,
   output logic wr_idle,
   output logic wr_empty,
 
@@ -340,6 +341,11 @@ module top_axi_writer
     end else begin
       wr_error <= b_done && m_axi_bresp != 2'b00 && rst_n && !purge;
     end
+  end
+
+  // The response of the last cycle, which is the one that set wr_error
+  always_ff @(posedge clk) begin
+    wr_error_info <= {m_axi_bid, m_axi_bresp};
   end
 
   assign wr_idle = !m_axi_awvalid

@@ -62,6 +62,7 @@ module top_regs
   input  logic                   overflow,
   input  logic                   length_mismatch,
   input  logic                   axi_error,
+  input  logic [5:0]             axi_error_info,
   input  logic                   tile_error,
   input  logic                   power_done
 );
@@ -82,6 +83,7 @@ module top_regs
   localparam logic [9:0] ADDR_HDR_BASE_HI = 10'h00A;
   localparam logic [9:0] ADDR_PREFIX_BITS = 10'h00B;
   localparam logic [9:0] ADDR_HDR_LENGTH = 10'h00C;
+  localparam logic [9:0] ADDR_AXI_ERR = 10'h00D;
 
   // ---------------------------------------------------------------- cfg side
 
@@ -114,6 +116,9 @@ module top_regs
   logic        r_valid_next;
   logic [7:0]  events;
   logic [7:0]  irq_enable;
+  logic        id_read;
+  logic        axi_err_read;
+  logic [31:0] read_data;
 
   assign aw_fire = s_axil_awvalid & s_axil_awready;
   assign w_fire = s_axil_wvalid & s_axil_wready;
@@ -202,7 +207,7 @@ module top_regs
       end
       if (read_complete) begin
         s_axil_rresp <= RESP_OKAY;
-        s_axil_rdata <= rsp_rdata;
+        s_axil_rdata <= read_data;
       end
       cfg_irq <= |(events & irq_enable);
     end
@@ -237,6 +242,8 @@ module top_regs
   logic              write_ok;
   logic [7:0]        event_set;
   logic [7:0]        event_clear;
+  logic [7:0]        events_next;
+  logic [5:0]        axi_err;
 
   // The core acts once per cfg cycle, in its first core cycle
   assign act = cmd_valid && !cfg_phase;
@@ -331,11 +338,35 @@ module top_regs
                       overflow, start_refused, slice_done};
   assign event_clear = (write_ok && cmd_addr == ADDR_EVENTS) ? (cmd_wdata[7:0] & byte_mask[7:0]) : 8'd0;
 
+  assign events_next = (events & ~event_clear) | event_set;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       events <= '0;
     end else begin
-      events <= (events & ~event_clear) | event_set;
+      events <= events_next;
+    end
+  end
+
+  // The metal revision's registers are answered at the cfg side, in place of the core's word. The core
+  // answers zero at AXI_ERR's address, so AXI_ERR is merged by OR. It answers ID_VALUE at ID's, and the
+  // revision's ID, 0x4342_0002, differs from it in bits 1:0 alone, which are set here.
+  assign id_read = cmd_addr == ADDR_ID;
+  assign axi_err_read = cmd_addr == ADDR_AXI_ERR;
+  assign read_data[31:8] = rsp_rdata[31:8];
+  assign read_data[7:4] = rsp_rdata[7:4] | ({4{axi_err_read}} & axi_err[5:2]);
+  assign read_data[3:2] = rsp_rdata[3:2];
+  assign read_data[1] = rsp_rdata[1] | id_read | (axi_err_read & axi_err[1]);
+  assign read_data[0] = (rsp_rdata[0] & ~id_read) | (axi_err_read & axi_err[0]);
+
+  // Write response that set axi_error: {bid, bresp}, kept while the event stays set
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      axi_err <= '0;
+    end else if (!events_next[4]) begin
+      axi_err <= '0;
+    end else if (!events[4]) begin
+      axi_err <= axi_error_info;
     end
   end
 

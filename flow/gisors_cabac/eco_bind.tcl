@@ -1,5 +1,5 @@
 # Metal-only ECO, first step: the change's gates and flops bound to spares of the routed top
-# The delta netlist (synthesis of eco/axi_err_delta.sv onto the spare kinds) is bound gate by gate to the
+# The delta netlist (synthesis of the change's delta logic onto the spare kinds) is bound gate by gate to the
 # nearest free spare of its kind, and its ports to the nets of the base layout. No instance is added, removed,
 # moved or resized: only connections change. Each new flop takes the clock leaf and scan enable of the
 # nearest chain flop on a leaf that no clock gate feeds, and joins the chain right after it.
