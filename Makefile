@@ -52,6 +52,26 @@ DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 remade = $(eval REMADE += $@)
 dry-note = $(if $(DRY_RUN),$(if $(filter $1,$(REMADE)),$(info make: left out until the stages before it have run: $(2:$(CURDIR)/%=%))))
 
+# ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+
+# Each sign-off configuration gives its modes' SDC sources and the grade's parameters (period and port
+# budgets); scripts/grade_sdc.py writes one file per mode into build/constraints/CONFIGURATION for the tools
+# that read one SDC, rewriting a file only when its content changes. They are written as make reads this
+# file, before any stamp is checked. One layout at each level serves both grades: it is made with the 900 MHz
+# SDCs, and the 800 MHz configurations judge it too.
+GRADE_CONFIGS = cabac_tile cabac_tile_900 gisors_cabac gisors_cabac_900
+GRADE_SDC_FAILED := $(shell for config in $(GRADE_CONFIGS); do \
+  python3 scripts/grade_sdc.py signoff/$$config.toml --out build/constraints/$$config > /dev/null || echo $$config; done)
+$(if $(GRADE_SDC_FAILED),$(error scripts/grade_sdc.py failed on $(GRADE_SDC_FAILED)))
+TILE_GRADE ?= cabac_tile_900
+TOP_GRADE ?= gisors_cabac_900
+# The flow hooks (flow/*/flow.sdc) read the implementation grade's files from these folders
+export TILE_GRADE_SDC := $(abspath build/constraints/$(TILE_GRADE))
+export TOP_GRADE_SDC := $(abspath build/constraints/$(TOP_GRADE))
+TILE_SDC = $(TILE_GRADE_SDC)/cabac_tile.func.sdc
+
 # SRAM timing views for each corner, without power, for the abstract and sign-off
 SRAM_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(foreach corner,ss tt ff,build/views/$(macro)_$(corner).lib))
 
@@ -66,9 +86,9 @@ TILE_SYNTH = build/synth/cabac_tile
 TILE_NETLIST = $(TILE_SYNTH)/cabac_tile.v
 TILE_WORK = $(abspath build/cabac_tile)
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cabac_tile/base
-TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl spares.tcl scan_order.tcl \
+TILE_FLOW_FILES = $(addprefix flow/common/,asap7.mk set_rc.tcl scan_swap.tcl scan_stitch.tcl spares.tcl spares_fix.tcl scan_order.tcl \
   pre_cts.tcl post_cts.tcl post_grt.tcl) \
-  $(wildcard flow/cabac_tile/*) constraints/cabac_tile.func.sdc
+  $(wildcard flow/cabac_tile/*) $(TILE_SDC)
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The platform's don't-use list bars every cell with xp in its name, the kit's hold buffers HB1xp67 to
 # HB4xp67 among them, which left hold repair to plain buffers. The post-route ECO, which alone repairs hold,
@@ -87,7 +107,7 @@ TILE_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/cabac_tile/config.mk) WO
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) DONT_USE_CELLS="$(TILE_DONT_USE)" \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
   $(foreach hook,macros.tcl pdn.tcl,-o $(abspath flow/cabac_tile/$(hook)))
-TILE_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(abspath constraints/cabac_tile.func.sdc) $(ROUTER)
+TILE_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(TILE_SDC) $(ROUTER)
 TILE_ABSTRACT = $(TILE_WORK)/abstract
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile abstract-tile equiv-tile equiv-tile-placed equiv-tile-cts \
@@ -96,13 +116,13 @@ TILE_ABSTRACT = $(TILE_WORK)/abstract
 synth-tile: $(TILE_NETLIST)
 
 TILE_SYNTH_INPUTS = $(STAMPS)/tile-synth.sha256
-$(eval $(call stage-inputs,$(TILE_SYNTH_INPUTS),$(TILE_RTL) constraints/cabac_tile.func.sdc tools/synth.tcl))
+$(eval $(call stage-inputs,$(TILE_SYNTH_INPUTS),$(TILE_RTL) $(TILE_SDC) tools/synth.tcl))
 
 $(TILE_NETLIST): $(TILE_SYNTH_INPUTS)
 	rm -rf $(TILE_SYNTH)/rtl && mkdir -p $(TILE_SYNTH)/rtl
 	cp $(TILE_RTL) $(TILE_SYNTH)/rtl/
 	printf '%s\n' $(addprefix $(abspath $(TILE_SYNTH))/rtl/,$(notdir $(TILE_RTL))) > $(TILE_SYNTH)/files.f
-	$(SYNTHESIZE) top=cabac_tile files=$(TILE_SYNTH)/files.f sdc=constraints/cabac_tile.func.sdc \
+	$(SYNTHESIZE) top=cabac_tile files=$(TILE_SYNTH)/files.f sdc=$(TILE_SDC) \
 	  out=$(TILE_SYNTH) reset=rst_n 2>&1 | tee $(TILE_SYNTH)/synth.log
 	@$(call consumed,$(TILE_SYNTH_INPUTS))
 
@@ -206,11 +226,11 @@ abstract-tile: $(TILE_ABSTRACT)/cabac_tile.lef
 # delay, and without the input driving cell, which the top's own drivers replace.
 TILE_ABSTRACT_INPUTS = $(TILE_WORK)/stamps/abstract.sha256
 $(eval $(call stage-inputs,$(TILE_ABSTRACT_INPUTS),$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
-  flow/common/abstract.tcl flow/common/read_corner.tcl constraints/cabac_tile.func.sdc $(SRAM_LIBS),$(TILE_WORK)/final_timing.log $(SRAM_LIBS)))
+  flow/common/abstract.tcl flow/common/read_corner.tcl $(TILE_SDC) $(SRAM_LIBS),$(TILE_WORK)/final_timing.log $(SRAM_LIBS)))
 
 $(TILE_ABSTRACT)/cabac_tile.lef: $(TILE_ABSTRACT_INPUTS)
 	mkdir -p $(TILE_ABSTRACT)
-	grep -v '^set_driving_cell' constraints/cabac_tile.func.sdc > $(TILE_ABSTRACT)/abstract.sdc
+	grep -v '^set_driving_cell' $(TILE_SDC) > $(TILE_ABSTRACT)/abstract.sdc
 	for corner in ss tt ff; do \
 	  ODB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_ABSTRACT)/abstract.sdc \
 	    CORNER=$$corner OUT=$(TILE_ABSTRACT) SRAM_VIEWS=$(abspath build/views) FLOW_HOME=$(FLOW_HOME) \
@@ -248,10 +268,10 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/gisors_cabac/base
 TOP_STANDIN = $(TOP_WORK)/standin
 
 TOP_NETLIST = $(TOP_SYNTH)/gisors_cabac.v
-TOP_SDC = $(abspath constraints/gisors_cabac.func.sdc)
+TOP_SDC = $(TOP_GRADE_SDC)/gisors_cabac.func.sdc
 TOP_FLOW_SDC = $(abspath flow/gisors_cabac/flow.sdc)
 TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
-  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl spares.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) \
+  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl spares.tcl spares_fix.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) \
   $(TOP_SDC) $(TOP_FLOW_SDC)
 # As for the tile, the watched hooks and the tile's views are old to the flow
 TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
@@ -270,19 +290,19 @@ TOP_REPORT = FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) BLOCK_MASTER=cabac_tile EXTRA
 synth-top: $(TOP_NETLIST)
 
 TOP_SYNTH_INPUTS = $(TOP_WORK)/stamps/synth.sha256
-$(eval $(call stage-inputs,$(TOP_SYNTH_INPUTS),$(TOP_RTL) constraints/gisors_cabac.func.sdc tools/synth.tcl))
+$(eval $(call stage-inputs,$(TOP_SYNTH_INPUTS),$(TOP_RTL) $(TOP_SDC) tools/synth.tcl))
 
 $(TOP_NETLIST): $(TOP_SYNTH_INPUTS)
 	mkdir -p $(TOP_SYNTH)
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_SYNTH)/files.f
-	$(SYNTHESIZE) top=gisors_cabac files=$(TOP_SYNTH)/files.f sdc=constraints/gisors_cabac.func.sdc \
+	$(SYNTHESIZE) top=gisors_cabac files=$(TOP_SYNTH)/files.f sdc=$(TOP_SDC) \
 	  out=$(TOP_SYNTH) blackbox=cabac_tile 2>&1 | tee $(TOP_SYNTH)/synth.log
 	@$(call consumed,$(TOP_SYNTH_INPUTS))
 
 # Cells and registers by unit, from a second synthesis that keeps the hierarchy
 synth-top-units: $(TOP_NETLIST)
 	mkdir -p $(TOP_WORK)/synth_units
-	$(SYNTHESIZE) top=gisors_cabac files=$(TOP_SYNTH)/files.f sdc=constraints/gisors_cabac.func.sdc \
+	$(SYNTHESIZE) top=gisors_cabac files=$(TOP_SYNTH)/files.f sdc=$(TOP_SDC) \
 	  out=$(TOP_WORK)/synth_units blackbox=cabac_tile hierarchy=keep > $(TOP_WORK)/synth_units/synth.log 2>&1
 	python3 flow/common/unit_cells.py $(TOP_WORK)/synth_units/gisors_cabac.v --top gisors_cabac \
 	  | tee $(TOP_WORK)/synth_units/units.txt
@@ -448,12 +468,12 @@ HOLD_CLASSES = build/hold_classes
 hold-classes: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log $(SRAM_LIBS)
 	rm -rf $(HOLD_CLASSES) && mkdir -p $(HOLD_CLASSES)/tile $(HOLD_CLASSES)/top
 	for mode in func scan_shift; do for corner in ss tt ff; do \
-	  ODB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=constraints/cabac_tile.$$mode.sdc \
+	  ODB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_GRADE_SDC)/cabac_tile.$$mode.sdc \
 	    CORNER=$$corner SRAM_VIEWS=$(abspath build/views) OUT=$(HOLD_CLASSES)/tile/$${mode}_$$corner.csv \
 	    $(ROUTER) -log $(HOLD_CLASSES)/tile/$${mode}_$$corner.log flow/common/hold_cells.tcl > /dev/null || exit 1; \
 	done; done
 	for mode in func func_north_off scan_shift; do for corner in ss tt ff; do \
-	  ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=constraints/gisors_cabac.$$mode.sdc \
+	  ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=$(TOP_GRADE_SDC)/gisors_cabac.$$mode.sdc \
 	    CORNER=$$corner SRAM_VIEWS=$(abspath build/views) EXTRA_LIBS=$(TILE_ABSTRACT)/cabac_tile_$$corner.lib \
 	    OUT=$(HOLD_CLASSES)/top/$${mode}_$$corner.csv \
 	    $(ROUTER) -log $(HOLD_CLASSES)/top/$${mode}_$$corner.log flow/common/hold_cells.tcl > /dev/null || exit 1; \
@@ -514,10 +534,12 @@ endef
 build/steps/signoff/%.pass: %
 	@date +%s > $@
 
-SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check
+SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 signoff-top-900 \
+  signoff-top-900-north-off fourstate header-latency \
+  scan-flush flat-clock-top check-placed check-spares check-pins check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check
 
-.PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off fourstate header-latency scan-flush \
+.PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 signoff-top-900 \
+  signoff-top-900-north-off fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
 
 # One step at a time, because a whole sign-off run takes most of the machine
@@ -539,6 +561,19 @@ signoff-top: finish-top $(TOP_WORK)/bump_map.csv
 signoff-top-north-off: finish-top $(TOP_WORK)/bump_map.csv
 	$(SIGNOFF) signoff/gisors_cabac_north_off.toml --only power,ir --out build/signoff/gisors_cabac_north_off
 
+# The 900 MHz grade on the same files: timing, power and drop alone, since function, logic, DRC, LVS and
+# routing do not depend on the grade and the 800 MHz runs judge them. The top's configuration reads the
+# grade's tile run for the tiles' power, so the tile runs first. With the north row off, power and drop alone,
+# as at 800 MHz: the top's run times the north-off mode at both corners.
+signoff-tile-900: finish-tile abstract-tile
+	$(SIGNOFF) signoff/cabac_tile_900.toml --only timing,power,ir --out build/signoff/cabac_tile_900
+
+signoff-top-900: finish-top $(TOP_WORK)/bump_map.csv
+	$(SIGNOFF) signoff/gisors_cabac_900.toml --only timing,power,ir --out build/signoff/gisors_cabac_900
+
+signoff-top-900-north-off: finish-top $(TOP_WORK)/bump_map.csv
+	$(SIGNOFF) signoff/gisors_cabac_900_north_off.toml --only power,ir --out build/signoff/gisors_cabac_900_north_off
+
 fourstate:
 	$(MAKE) -C tests/fourstate all
 
@@ -558,6 +593,51 @@ FLAT_TIMING = python3 flow/gisors_cabac/flat_timing.py run --router "$(ROUTER)" 
 
 flat-timing-top: $(SRAM_LIBS) $(TOP_WORK)/final_timing.log
 	$(FLAT_TIMING) --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --out $(TOP_WORK)/flat_timing
+
+# Placed timing at SS (scan flops, clock gates, derates and uncertainty in, ideal clock) within 5% of the
+# implementation grade's period at both levels, before routing starts
+IMPL_PERIOD_PS = $(shell sed -n 's/^set PERIOD_PS //p' $(TILE_SDC))
+.PHONY: check-placed check-placed-plant
+check-placed: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
+	python3 scripts/placed_timing.py --period-ps $(IMPL_PERIOD_PS) tile=$(TILE_WORK)/place_timing.log \
+	  top=$(TOP_WORK)/place_timing.log
+
+# The same check must fail on a placed report 60 ps short of the bound
+check-placed-plant: $(TILE_WORK)/place_timing.log
+	mkdir -p build/placed_plant
+	sed -E 's/^slow setup wns .*/slow setup wns -116.0/' $(TILE_WORK)/place_timing.log > build/placed_plant/place_timing.log
+	! python3 scripts/placed_timing.py --period-ps $(IMPL_PERIOD_PS) plant=build/placed_plant/place_timing.log
+
+# The top's pins and bumps are release 1.2's: the table that scripts/pin_table.py made from release 1.2's
+# hand-off LEF and bump map, against this layout's
+PIN_TABLE = flow/gisors_cabac/pins_release_1.2.csv
+.PHONY: check-pins check-pins-plant
+check-pins: $(TOP_WORK)/abstract/gisors_cabac.lef $(TOP_WORK)/bump_map.csv
+	python3 scripts/pin_table.py check $(TOP_WORK)/abstract/gisors_cabac.lef $(TOP_WORK)/bump_map.csv --table $(PIN_TABLE)
+
+# The same check must fail on a LEF with one pin moved by a track
+check-pins-plant: $(TOP_WORK)/abstract/gisors_cabac.lef $(TOP_WORK)/bump_map.csv
+	mkdir -p build/pins_plant
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(RECT\s+\S+ )(\S+)( \S+ )(\S+) ;", lambda m: "%s%.3f%s%.3f ;" % (m.group(1), \
+	    float(m.group(2)) + 0.096, m.group(3), float(m.group(4)) + 0.096), text, count=1); \
+	  assert moved != text; open(sys.argv[2], "w").write(moved)' $(TOP_WORK)/abstract/gisors_cabac.lef build/pins_plant/moved.lef
+	! python3 scripts/pin_table.py check build/pins_plant/moved.lef $(TOP_WORK)/bump_map.csv --table $(PIN_TABLE)
+
+# Spare cells fixed after the first detailed placement: every later stage's report (clock tree, global
+# route, and the final one after the post-route ECO) gives the places and connections of the placed stage
+.PHONY: check-spares check-spares-plant
+check-spares: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log
+	python3 scripts/spare_stages.py $(foreach stage,place cts grt final,$(TILE_WORK)/$(stage)_timing.log)
+	python3 scripts/spare_stages.py $(foreach stage,place cts grt final,$(TOP_WORK)/$(stage)_timing.log)
+
+# The same check must fail on a final report whose spares moved, and on a placed one with a spare not fixed
+check-spares-plant: $(TILE_WORK)/final_timing.log
+	rm -rf build/spares_plant && mkdir -p build/spares_plant
+	sed -E 's/(places )[0-9a-f]{8}/\100000000/' $(TILE_WORK)/final_timing.log > build/spares_plant/moved.log
+	! python3 scripts/spare_stages.py $(TILE_WORK)/place_timing.log build/spares_plant/moved.log
+	sed -E 's/ ([0-9]+) fixed,/ 0 fixed,/' $(TILE_WORK)/place_timing.log > build/spares_plant/loose.log
+	! python3 scripts/spare_stages.py build/spares_plant/loose.log $(TILE_WORK)/final_timing.log
 
 # The same check must fail on a tile without parasitics and on a shift clock that no path meets
 flat-timing-plant: $(SRAM_LIBS)
@@ -619,7 +699,7 @@ upf-plant:
 	grep -q "ERROR u_tile_n3/VDD of PD_AON is on VDD_SW, not VDD" $(UPF_WORK)/plant/upf_check.log
 
 # Each layout check of our own, shown failing on its bad input (the scan flush runs its own in scan-flush)
-plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants
+plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants check-spares-plant check-pins-plant check-placed-plant
 
 # ---------------------------------------------------------------------------
 # Stage checks and continuous integration
@@ -631,7 +711,7 @@ plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants
 # The placed tile in both modes: names that match nothing, untimed endpoints, macro placement, supply pins
 check-stage-tile: $(TILE_WORK)/place_timing.log
 	for mode in func scan_shift; do \
-	  ODB=$(TILE_RESULTS)/3_place.odb SDC=$(abspath constraints/cabac_tile.$$mode.sdc) PROPAGATED=0 \
+	  ODB=$(TILE_RESULTS)/3_place.odb SDC=$(TILE_GRADE_SDC)/cabac_tile.$$mode.sdc PROPAGATED=0 \
 	    FLOW_HOME=$(FLOW_HOME) $(ROUTER) -log $(TILE_WORK)/check_$$mode.log flow/common/check_stage.tcl > /dev/null && \
 	  python3 flow/common/check_stage.py $(TILE_WORK)/check_$$mode.log || exit 1; \
 	done
@@ -639,7 +719,7 @@ check-stage-tile: $(TILE_WORK)/place_timing.log
 # The same check must find each of the faults planted in a copy of the placed tile
 check-stage-plant: $(TILE_WORK)/place_timing.log
 	mkdir -p $(TILE_WORK)/plant
-	ODB=$(TILE_RESULTS)/3_place.odb SDC=$(abspath constraints/cabac_tile.func.sdc) \
+	ODB=$(TILE_RESULTS)/3_place.odb SDC=$(TILE_SDC) \
 	  PLANT_ODB=$(TILE_WORK)/plant/plant.odb PLANT_SDC=$(TILE_WORK)/plant/plant.sdc \
 	  $(ROUTER) flow/common/plant_stage.tcl > /dev/null
 	ODB=$(TILE_WORK)/plant/plant.odb SDC=$(TILE_WORK)/plant/plant.sdc PROPAGATED=0 FLOW_HOME=$(FLOW_HOME) \
@@ -673,12 +753,14 @@ ci-unit:
 	done; \
 	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi
 
+# The locked testbench on the locked design files, under both grades' configurations, which name the same
+# design files
 ci-function:
-	$(SIGNOFF) signoff/gisors_cabac.toml --only lock,design,bench --out build/signoff/function_gisors_cabac; \
-	top=$$?; \
-	$(SIGNOFF) signoff/cabac_tile.toml --only lock,design,bench --out build/signoff/function_cabac_tile; \
-	tile=$$?; \
-	test $$top -eq 0 && test $$tile -eq 0
+	failed=""; for config in gisors_cabac cabac_tile gisors_cabac_900 cabac_tile_900; do \
+	  $(SIGNOFF) signoff/$$config.toml --only lock,design,bench --out build/signoff/function_$$config || \
+	    failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-function failed:$$failed"; exit 1; fi
 
 ci-tile-flow: place-tile check-stage-tile check-stage-plant
 

@@ -48,10 +48,10 @@ $(ECO_SRC)/design.json: $(ECO_SRC_INPUTS)
 # Synthesis of the patched top, which equivalence holds the ECO's netlist to
 eco-synth: $(ECO_SYNTH)/gisors_cabac.v
 
-$(ECO_SYNTH)/gisors_cabac.v: $(ECO_SRC)/design.json tools/synth.tcl constraints/gisors_cabac.func.sdc
+$(ECO_SYNTH)/gisors_cabac.v: $(ECO_SRC)/design.json tools/synth.tcl $(TOP_SDC)
 	mkdir -p $(ECO_SYNTH)
 	printf '%s\n' $(ECO_TOP_RTL) > $(ECO_SYNTH)/files.f
-	$(SYNTHESIZE) top=gisors_cabac files=$(ECO_SYNTH)/files.f sdc=constraints/gisors_cabac.func.sdc \
+	$(SYNTHESIZE) top=gisors_cabac files=$(ECO_SYNTH)/files.f sdc=$(TOP_SDC) \
 	  out=$(ECO_SYNTH) blackbox=cabac_tile > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 
 # The change's logic mapped onto the spare kinds alone
@@ -120,7 +120,7 @@ ECO_LINK_REPORTS = $(foreach run,scan_shift_ff func_ss func_ff,$(ECO_WORK)/links
 $(ECO_WORK)/links_%.txt: $(ECO_WORK)/final_timing.log flow/gisors_cabac/eco_links.tcl $(SRAM_LIBS)
 	mode=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
 	CORNER=$$corner ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
-	  SDC=constraints/gisors_cabac.$$mode.sdc SRAM_VIEWS=$(abspath build/views) \
+	  SDC=$(TOP_GRADE_SDC)/gisors_cabac.$$mode.sdc SRAM_VIEWS=$(abspath build/views) \
 	  EXTRA_LIBS=$(TILE_ABSTRACT)/cabac_tile_$$corner.lib BINDING=$(ECO_WORK)/binding.csv FLOW_HOME=$(FLOW_HOME) \
 	  $(ROUTER) -log $(@D)/links_$*.log flow/gisors_cabac/eco_links.tcl > /dev/null
 	grep '^eco links' $(@D)/links_$*.log > $@

@@ -1,7 +1,14 @@
 # cabac_tile, functional mode (ps, fF)
 
+# Parameters, the speed grade's: PERIOD_PS, the core clock's period, and PORT_IN_PS and PORT_OUT_PS, the share
+# of the cycle that the top takes outside the tile's input and output ports. Each sign-off configuration sets
+# them as its mode's variables; scripts/grade_sdc.py writes them ahead of this file for the other tools.
+foreach parameter {PERIOD_PS PORT_IN_PS PORT_OUT_PS} {
+  if {![info exists $parameter]} { error "cabac_tile.func.sdc: the speed grade's $parameter is not set" }
+}
+
 # Clock
-set period 1250
+set period $PERIOD_PS
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -28,11 +35,11 @@ set_max_fanout 32 [current_design]
 set_max_transition 250 [current_design]
 
 # Port budgets
-# Every port is registered at the tile edge, and the spine takes the other half of the cycle.
+# Every port is registered at the tile edge, and the top's paths to and from the spine take the rest of the
+# cycle (the specification's tile port budgets give each grade's share and its reason).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set budget [expr {$period / 2}]
-set_input_delay {*}$outside -max $budget $data_inputs
+set_input_delay {*}$outside -max $PORT_IN_PS $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -max $PORT_OUT_PS [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

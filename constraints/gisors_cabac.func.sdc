@@ -1,7 +1,16 @@
 # gisors_cabac, functional mode (ps, fF)
 
+# Parameters, the speed grade's: PERIOD_PS, the core clock's period, and the port budgets, the share of the
+# cycle taken outside each port group: SYNTAX_PS (syntax streams), AXI_PS (AXI4 master), AXIL_PS (AXI4-Lite
+# register port and cfg_irq, on cfg_clk), PMU_PS (power management handshake) and HALF_PS (cfg_phase and the
+# scan ports, half the cycle). Each sign-off configuration sets them as its mode's variables;
+# scripts/grade_sdc.py writes them ahead of this file for the other tools.
+foreach parameter {PERIOD_PS SYNTAX_PS AXI_PS AXIL_PS PMU_PS HALF_PS} {
+  if {![info exists $parameter]} { error "gisors_cabac.func.sdc: the speed grade's $parameter is not set" }
+}
+
 # Core clock
-set period 1250
+set period $PERIOD_PS
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -41,42 +50,42 @@ set cfg_outside [at_mean_arrival cfg_clk]
 
 # Syntax streams, west edge
 # syn_ready goes back to the same producers as syn_valid, so it gets the same share.
-set_input_delay {*}$core_outside -max 560 [get_ports {syn_valid* syn_data*}]
+set_input_delay {*}$core_outside -max $SYNTAX_PS [get_ports {syn_valid* syn_data*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {syn_valid* syn_data*}]
-set_output_delay {*}$core_outside -max 560 [get_ports syn_ready*]
+set_output_delay {*}$core_outside -max $SYNTAX_PS [get_ports syn_ready*]
 set_output_delay {*}$core_outside -min 0 [get_ports syn_ready*]
 
 # AXI4 write master, east edge
 # The NoC registers its ready and response signals, so the inputs get the same half cycle as the outputs.
 set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bid* m_axi_bresp* m_axi_bvalid}]
-set_input_delay {*}$core_outside -max 625 $axi_inputs
+set_input_delay {*}$core_outside -max $AXI_PS $axi_inputs
 set_input_delay {*}$core_outside -min 0 $axi_inputs
-set_output_delay {*}$core_outside -max 625 [get_ports -filter {direction == output} m_axi_*]
+set_output_delay {*}$core_outside -max $AXI_PS [get_ports -filter {direction == output} m_axi_*]
 set_output_delay {*}$core_outside -min 0 [get_ports -filter {direction == output} m_axi_*]
 
 # AXI4-Lite register port on cfg_clk
 # cfg_irq leaves beside the register port and goes to the same interrupt controller, so it gets its budget.
-set_input_delay {*}$cfg_outside -max 1000 [get_ports -filter {direction == input} s_axil_*]
+set_input_delay {*}$cfg_outside -max $AXIL_PS [get_ports -filter {direction == input} s_axil_*]
 set_input_delay {*}$cfg_outside -min 0 [get_ports -filter {direction == input} s_axil_*]
-set_output_delay {*}$cfg_outside -max 1000 [get_ports -filter {direction == output} {s_axil_* cfg_irq}]
+set_output_delay {*}$cfg_outside -max $AXIL_PS [get_ports -filter {direction == output} {s_axil_* cfg_irq}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports -filter {direction == output} {s_axil_* cfg_irq}]
 
 # cfg_phase tells outside logic which core_clk edge is a cfg_clk edge, so it is timed on core_clk
-set_output_delay {*}$core_outside -max 625 [get_ports cfg_phase]
+set_output_delay {*}$core_outside -max $HALF_PS [get_ports cfg_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports cfg_phase]
 
 # Power management handshake, far neighbor
-set_input_delay {*}$core_outside -max 680 [get_ports pmu_pwr_ack]
+set_input_delay {*}$core_outside -max $PMU_PS [get_ports pmu_pwr_ack]
 set_input_delay {*}$core_outside -min 0 [get_ports pmu_pwr_ack]
-set_output_delay {*}$core_outside -max 680 [get_ports pmu_pwr_req]
+set_output_delay {*}$core_outside -max $PMU_PS [get_ports pmu_pwr_req]
 set_output_delay {*}$core_outside -min 0 [get_ports pmu_pwr_req]
 
 # Scan ports
 # The chains are stitched through these pins, so they keep a budget in the
 # functional modes too; the tester drives them like the tile's, half a cycle.
-set_input_delay {*}$core_outside -max 625 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max $HALF_PS [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 625 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $HALF_PS [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Resets

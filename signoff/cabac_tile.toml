@@ -9,9 +9,12 @@ def = "build/cabac_tile/final/cabac_tile.def"
 gds = "build/cabac_tile/final/cabac_tile.gds"
 
 # Modes
+# The functional mode's source takes the grade's period and port budgets as variables: 800 MHz, with half
+# the cycle outside each port
 [[mode]]
 name = "func"
 sdc = ["constraints/cabac_tile.func.sdc"]
+vars = { PERIOD_PS = "1250", PORT_IN_PS = "625", PORT_OUT_PS = "625" }
 
 [[mode]]
 name = "scan_shift"

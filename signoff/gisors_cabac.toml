@@ -11,13 +11,17 @@ def = "build/gisors_cabac/final/gisors_cabac.def"
 gds = "build/gisors_cabac/final/gisors_cabac.gds"
 
 # Modes
+# The functional modes' source takes the grade's period and port budgets as variables: 800 MHz, with the
+# limits' budgets and half the cycle for cfg_phase and the scan ports
 [[mode]]
 name = "func"
 sdc = ["constraints/gisors_cabac.func.sdc"]
+vars = { PERIOD_PS = "1250", SYNTAX_PS = "560", AXI_PS = "625", AXIL_PS = "1000", PMU_PS = "680", HALF_PS = "625" }
 
 [[mode]]
 name = "func_north_off"
 sdc = ["constraints/gisors_cabac.func_north_off.sdc"]
+vars = { PERIOD_PS = "1250", SYNTAX_PS = "560", AXI_PS = "625", AXIL_PS = "1000", PMU_PS = "680", HALF_PS = "625" }
 
 [[mode]]
 name = "scan_shift"

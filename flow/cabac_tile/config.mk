@@ -42,6 +42,8 @@ export SPARE_AREA = core
 export SPARE_PITCH = 31
 export SPARE_REACH = 25
 export SPARE_SHARE = 0.01
+# Fixed in place once detailed placement has legalized them
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares_fix.tcl
 
 # Clock tree
 # Buffers only, with the SRAM clock pins hung on the register tree after it is built. Timing is repaired in

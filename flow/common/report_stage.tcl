@@ -104,6 +104,7 @@ if {$::clock_tree_built} {
 # Spare cells: kind, place and connections, so that each stage shows them unchanged
 set spares {}
 set spare_places {}
+set spare_fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match spare_g* [$inst getName]]} continue
   set pins {}
@@ -113,10 +114,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   lappend spares "[$inst getName] [[$inst getMaster] getName] [$inst isDoNotTouch] [lsort $pins]"
   lappend spare_places "[$inst getName] [$inst getLocation] [$inst getOrient]"
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} { incr spare_fixed }
 }
 set spares [lsort $spares]
 set spare_flops [llength [lsearch -all $spares "* SDF*"]]
 set spare_kept [llength [lsearch -all -regexp $spares {^\S+ \S+ 1 }]]
-puts "spares: [llength $spares] cells, $spare_flops flops, $spare_kept kept from repair, connections [format %08x [zlib crc32 [join $spares \n]]],\
+puts "spares: [llength $spares] cells, $spare_flops flops, $spare_kept kept from repair, $spare_fixed fixed, connections [format %08x [zlib crc32 [join $spares \n]]],\
  places [format %08x [zlib crc32 [join [lsort $spare_places] \n]]]"
 if {[info exists ::env(DEF)]} { write_def $::env(DEF) }

@@ -63,6 +63,8 @@ export SPARE_AREA = spine
 export SPARE_PITCH = 32
 export SPARE_REACH = 25
 export SPARE_SHARE = 0.01
+# Fixed in place once detailed placement has legalized them
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares_fix.tcl
 
 # Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
