@@ -536,10 +536,10 @@ build/steps/signoff/%.pass: %
 
 SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 signoff-top-900 \
   signoff-top-900-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-placed check-spares check-pins check-targets-final flat-timing-top upf-check plants handoff handoff-sdc-check
+  scan-flush flat-clock-top check-placed check-spares check-pins check-targets-final flat-timing-top flat-timing-top-900 upf-check plants handoff handoff-sdc-check
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 signoff-top-900 \
-  signoff-top-900-north-off fourstate header-latency scan-flush \
+  signoff-top-900-north-off flat-timing-top-900 fourstate header-latency scan-flush \
   flat-timing-top upf-check flat-timing-plant check-targets-final check-targets-final-plant upf-plant plants
 
 # One step at a time, because a whole sign-off run takes most of the machine
@@ -588,11 +588,21 @@ scan-flush: finish-tile finish-top
 # parasitics of the sign-off runs named here, or the flow's final ones where a run lacks them
 FLAT_TOP ?= build/signoff/gisors_cabac
 FLAT_TILE ?= build/signoff/cabac_tile
+FLAT_OUT ?= $(TOP_WORK)/flat_timing
+FLAT_GRADE ?= gisors_cabac
 FLAT_TIMING = python3 flow/gisors_cabac/flat_timing.py run --router "$(ROUTER)" --flow-home $(FLOW_HOME) \
   --sram-views $(abspath build/views) --top-signoff $(FLAT_TOP) --top-results $(TOP_RESULTS)
 
+FLAT_SDCS = $(foreach mode,func func_north_off scan_shift,--sdc $(mode)=build/constraints/$1/gisors_cabac.$(mode).sdc)
+
 flat-timing-top: $(SRAM_LIBS) $(TOP_WORK)/final_timing.log
-	$(FLAT_TIMING) --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --out $(TOP_WORK)/flat_timing
+	$(FLAT_TIMING) --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --out $(FLAT_OUT) \
+	  $(call FLAT_SDCS,$(FLAT_GRADE))
+
+# The same at 900 MHz, on the netlists and parasitics of the grade's sign-off runs
+flat-timing-top-900: $(SRAM_LIBS) $(TOP_WORK)/final_timing.log
+	$(MAKE) --no-print-directory flat-timing-top FLAT_TOP=build/signoff/gisors_cabac_900 \
+	  FLAT_TILE=build/signoff/cabac_tile_900 FLAT_OUT=$(TOP_WORK)/flat_timing_900 FLAT_GRADE=gisors_cabac_900
 
 # Placed timing at SS (scan flops, clock gates, derates and uncertainty in, ideal clock) within 5% of the
 # implementation grade's period at both levels, before routing starts
@@ -644,7 +654,7 @@ flat-timing-plant: $(SRAM_LIBS)
 	rm -rf $(TOP_WORK)/flat_plant && mkdir -p $(TOP_WORK)/flat_plant/tile/layout
 	ln -s $(abspath $(FLAT_TILE))/layout/final.v $(TOP_WORK)/flat_plant/tile/layout/final.v
 	! $(FLAT_TIMING) --tile-signoff $(TOP_WORK)/flat_plant/tile --out $(TOP_WORK)/flat_plant/spef \
-	  > $(TOP_WORK)/flat_plant/spef.txt
+	  $(call FLAT_SDCS,gisors_cabac) > $(TOP_WORK)/flat_plant/spef.txt
 	grep "^FAIL missing input: tile" $(TOP_WORK)/flat_plant/spef.txt
 	! $(FLAT_TIMING) --tile-signoff $(FLAT_TILE) --tile-results $(TILE_RESULTS) --modes scan_shift --corners ss \
 	  --sdc scan_shift=tests/flat/shift_tight.sdc --out $(TOP_WORK)/flat_plant/clock > $(TOP_WORK)/flat_plant/clock.txt

@@ -91,7 +91,7 @@ HANDOFF_FILES += $(TILE_VIEWS)
 
 $(TILE_VIEWS) &: $(TILE_ABSTRACT)/cabac_tile.lef $(HANDOFF_SCRIPTS)
 	$(HANDOFF_VIEWS) abstract --design cabac_tile --views $(TILE_ABSTRACT) \
-	  --functional-sdc constraints/cabac_tile.func.sdc --dest $(HANDOFF)/cabac_tile --handoff $(HANDOFF) \
+	  --functional-sdc $(TILE_SDC) --dest $(HANDOFF)/cabac_tile --handoff $(HANDOFF) \
 	  --generator flow/common/abstract.tcl --target abstract-tile
 
 HANDOFF_FILES += $(HANDOFF)/cabac_tile/cabac_tile.gds
@@ -126,45 +126,68 @@ $(eval $(call handoff-copy,gisors_cabac/gisors_cabac.lef,$(HANDOFF_TOP_WORK)/abs
   $(HANDOFF_TOP_WORK)/abstract/gisors_cabac.lef,flow/gisors_cabac/write_lef.tcl,handoff,\
   --note 'supplies enter through the bumps of bump_map.csv; the LEF gives the mesh edges only'))
 
-# Constraints by mode, with each port budget's reference pin written out from the hand-off netlist and
-# parasitics, so that they read without the sign-off command
+# Constraints by mode for each speed grade, with each port budget's reference pin written out from the
+# hand-off netlist and parasitics, so that they read without the sign-off command. Both grades' SDCs go with
+# the same views: gisors_cabac/sdc_800mhz/ with the 800 MHz sign-off run, gisors_cabac/sdc_900mhz/ with the
+# 900 MHz one. Each is made from that grade's mode files (scripts/grade_sdc.py).
 TOP_MODES = func func_north_off scan_shift
-HANDOFF_SDC = $(HANDOFF_TOP_WORK)/handoff_sdc
+HANDOFF_GRADES = 800 900
+GRADE_CONFIG_800 = gisors_cabac
+GRADE_CONFIG_900 = gisors_cabac_900
+GRADE_SIGNOFF_800 = $(TOP_SIGNOFF)
+GRADE_SIGNOFF_900 ?= build/signoff/gisors_cabac_900
 HANDOFF_SDC_VIEWS = $(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
   $(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) $(filter %.lib,$(TILE_VIEWS))
 
-$(HANDOFF_SDC)/gisors_cabac.%.sdc: constraints/gisors_cabac.%.sdc flow/gisors_cabac/handoff_sdc.tcl $(HANDOFF_SDC_VIEWS) \
-  $(SEQ_LIBS)
-	mkdir -p $(@D)
-	NETLIST=$(HANDOFF)/gisors_cabac/gisors_cabac.v $(foreach corner,SS TT FF,\
-	  SPEF_$(corner)=$(HANDOFF)/gisors_cabac/gisors_cabac_$(corner).spef) TILE_VIEWS=$(HANDOFF)/cabac_tile \
-	  MODE=$* SDC_DIR=constraints OUT_DIR=$(@D) RUN=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) SEQ_VIEWS=$(SEQ_VIEWS) \
-	  $(ROUTER) -log $(@D)/$*.log flow/gisors_cabac/handoff_sdc.tcl > /dev/null
+# Port timing of the hand-off views alone, at SS, TT and FF in each mode, against the grade's sign-off run
+# and its SDCs as sign-off reads them. The sessions run in the timer that sign-off uses, OpenSTA, since the
+# router's read output hold 23 ps away from sign-off's on the same path (tools/README.rst). Each takes
+# about three minutes.
+# $(call handoff-grade,GRADE)
+define handoff-grade
+HANDOFF_SDC_$1 = $$(HANDOFF_TOP_WORK)/handoff_sdc_$1
+$$(HANDOFF_SDC_$1)/gisors_cabac.%.sdc: build/constraints/$$(GRADE_CONFIG_$1)/gisors_cabac.%.sdc \
+  flow/gisors_cabac/handoff_sdc.tcl $$(HANDOFF_SDC_VIEWS) $$(SEQ_LIBS)
+	mkdir -p $$(@D)
+	NETLIST=$$(HANDOFF)/gisors_cabac/gisors_cabac.v $$(foreach corner,SS TT FF,\
+	  SPEF_$$(corner)=$$(HANDOFF)/gisors_cabac/gisors_cabac_$$(corner).spef) TILE_VIEWS=$$(HANDOFF)/cabac_tile \
+	  MODE=$$* SDC_DIR=build/constraints/$$(GRADE_CONFIG_$1) OUT_DIR=$$(@D) RUN=$$(GRADE_SIGNOFF_$1) \
+	  FLOW_HOME=$$(FLOW_HOME) SEQ_VIEWS=$$(SEQ_VIEWS) $$(ROUTER) -log $$(@D)/$$*.log flow/gisors_cabac/handoff_sdc.tcl > /dev/null
 
-$(foreach mode,$(TOP_MODES),$(eval $(call handoff-copy,gisors_cabac/gisors_cabac.$(mode).sdc,\
-  $(HANDOFF_SDC)/gisors_cabac.$(mode).sdc,$(HANDOFF_SDC)/gisors_cabac.$(mode).sdc,flow/gisors_cabac/handoff_sdc.tcl,\
-  handoff,--note 'reference pins from the hand-off netlist and parasitics')))
+$$(foreach mode,$$(TOP_MODES),$$(eval $$(call handoff-copy,gisors_cabac/sdc_$1mhz/gisors_cabac.$$(mode).sdc,\
+  $$(HANDOFF_SDC_$1)/gisors_cabac.$$(mode).sdc,$$(HANDOFF_SDC_$1)/gisors_cabac.$$(mode).sdc,\
+  flow/gisors_cabac/handoff_sdc.tcl,handoff,--note '$1 MHz grade; reference pins from the hand-off netlist and parasitics')))
+
+HANDOFF_PORT_SESSIONS_$1 = $$(foreach kind,handoff committed,$$(foreach mode,$$(TOP_MODES),$$(foreach corner,ss tt ff,\
+  $$(HANDOFF_SDC_$1)/ports_$$(kind)_$$(mode)_$$(corner).txt)))
+
+$$(HANDOFF_SDC_$1)/ports_%.txt: $$(foreach mode,$$(TOP_MODES),$$(HANDOFF)/gisors_cabac/sdc_$1mhz/gisors_cabac.$$(mode).sdc) \
+  flow/gisors_cabac/handoff_sdc_check.tcl $$(SEQ_LIBS)
+	set -- $$$$(echo $$* | sed -e 's/_\(ss\|tt\|ff\)$$$$/ \1/' -e 's/^\(handoff\|committed\)_/\1 /'); \
+	kind=$$$$1; mode=$$$$2; corner=$$$$3; sdc=$$(HANDOFF)/gisors_cabac/sdc_$1mhz/gisors_cabac.$$$$mode.sdc; \
+	if [ $$$$kind = committed ]; then sdc=build/constraints/$$(GRADE_CONFIG_$1)/gisors_cabac.$$$$mode.sdc; fi; \
+	NETLIST=$$(HANDOFF)/gisors_cabac/gisors_cabac.v SPEF=$$(HANDOFF)/gisors_cabac/gisors_cabac_$$$$(echo $$$$corner | tr a-z A-Z).spef \
+	  TILE_LIB=$$(HANDOFF)/cabac_tile/cabac_tile_$$$$corner.lib SDC=$$$$sdc MODE=$$$$mode CORNER=$$$$corner FLOW_HOME=$$(FLOW_HOME) \
+	  SEQ_VIEWS=$$(SEQ_VIEWS) $$(STA) flow/gisors_cabac/handoff_sdc_check.tcl > $$(HANDOFF_SDC_$1)/check_$$*.log 2>&1 || { tail $$(HANDOFF_SDC_$1)/check_$$*.log; exit 1; }
+	grep '^handoff timing' $$(HANDOFF_SDC_$1)/check_$$*.log > $$@
+
+.PHONY: handoff-sdc-check-$1
+handoff-sdc-check-$1: $$(foreach mode,$$(TOP_MODES),$$(HANDOFF)/gisors_cabac/sdc_$1mhz/gisors_cabac.$$(mode).sdc)
+	rm -f $$(HANDOFF_PORT_SESSIONS_$1)
+	$$(MAKE) --no-print-directory -j 6 $$(HANDOFF_PORT_SESSIONS_$1)
+	cat $$(filter $$(HANDOFF_SDC_$1)/ports_handoff_%,$$(HANDOFF_PORT_SESSIONS_$1)) > $$(HANDOFF_SDC_$1)/ports_handoff.txt
+	cat $$(filter $$(HANDOFF_SDC_$1)/ports_committed_%,$$(HANDOFF_PORT_SESSIONS_$1)) > $$(HANDOFF_SDC_$1)/ports_committed.txt
+	python3 scripts/handoff_ports.py $$(HANDOFF_SDC_$1)/ports_handoff.txt --committed $$(HANDOFF_SDC_$1)/ports_committed.txt \
+	  --run $$(GRADE_SIGNOFF_$1) --tolerance-ps $$(HANDOFF_PORT_TOLERANCE) > $$(HANDOFF_SDC_$1)/ports.txt; status=$$$$?; \
+	  cat $$(HANDOFF_SDC_$1)/ports.txt; exit $$$$status
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff-grade,$(grade))))
 
 # The script that makes the kit's sequential views time the clock gates in the shift mode, which the hand-off
 # SDC check reads and a timer such as OpenSTA needs for scan_shift
 $(eval $(call handoff-copy,kit/icg_views.py,scripts/icg_views.py,scripts/icg_views.py,scripts/icg_views.py (committed),\
   seq-views,--note 'run on each asap7sc7p5t_SEQ view of the kit before timing scan_shift'))
-
-# Port timing of the hand-off views alone, at SS, TT and FF in each mode, against the sign-off run and the
-# committed SDCs. The sessions run in the timer that sign-off uses, OpenSTA, since the router's read output
-# hold 23 ps away from sign-off's on the same path (tools/README.rst). Each takes about three minutes.
-HANDOFF_PORT_SESSIONS = $(foreach kind,handoff committed,$(foreach mode,$(TOP_MODES),$(foreach corner,ss tt ff,\
-  $(HANDOFF_SDC)/ports_$(kind)_$(mode)_$(corner).txt)))
-
-$(HANDOFF_SDC)/ports_%.txt: $(foreach mode,$(TOP_MODES),$(HANDOFF)/gisors_cabac/gisors_cabac.$(mode).sdc) \
-  flow/gisors_cabac/handoff_sdc_check.tcl $(SEQ_LIBS)
-	set -- $$(echo $* | sed -e 's/_\(ss\|tt\|ff\)$$/ \1/' -e 's/^\(handoff\|committed\)_/\1 /'); \
-	kind=$$1; mode=$$2; corner=$$3; sdc=$(HANDOFF)/gisors_cabac/gisors_cabac.$$mode.sdc; \
-	if [ $$kind = committed ]; then sdc=constraints/gisors_cabac.$$mode.sdc; fi; \
-	NETLIST=$(HANDOFF)/gisors_cabac/gisors_cabac.v SPEF=$(HANDOFF)/gisors_cabac/gisors_cabac_$$(echo $$corner | tr a-z A-Z).spef \
-	  TILE_LIB=$(HANDOFF)/cabac_tile/cabac_tile_$$corner.lib SDC=$$sdc MODE=$$mode CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-	  SEQ_VIEWS=$(SEQ_VIEWS) $(STA) flow/gisors_cabac/handoff_sdc_check.tcl > $(HANDOFF_SDC)/check_$*.log 2>&1 || { tail $(HANDOFF_SDC)/check_$*.log; exit 1; }
-	grep '^handoff timing' $(HANDOFF_SDC)/check_$*.log > $@
 
 # A single reference pin for all three corners, as the hand-off SDCs hold, against sign-off's own pin for
 # each corner moved port slack by up to 3.0 ps (SS) on the top of the first check's run, so this is the
@@ -172,15 +195,9 @@ $(HANDOFF_SDC)/ports_%.txt: $(foreach mode,$(TOP_MODES),$(HANDOFF)/gisors_cabac/
 HANDOFF_PORT_TOLERANCE = 5
 STA = sta -exit -no_init
 
+# Both grades' hand-off SDCs against their sign-off runs
 .PHONY: handoff-sdc-check
-handoff-sdc-check: $(foreach mode,$(TOP_MODES),$(HANDOFF)/gisors_cabac/gisors_cabac.$(mode).sdc)
-	rm -f $(HANDOFF_PORT_SESSIONS)
-	$(MAKE) --no-print-directory -j 6 $(HANDOFF_PORT_SESSIONS)
-	cat $(filter $(HANDOFF_SDC)/ports_handoff_%,$(HANDOFF_PORT_SESSIONS)) > $(HANDOFF_SDC)/ports_handoff.txt
-	cat $(filter $(HANDOFF_SDC)/ports_committed_%,$(HANDOFF_PORT_SESSIONS)) > $(HANDOFF_SDC)/ports_committed.txt
-	python3 scripts/handoff_ports.py $(HANDOFF_SDC)/ports_handoff.txt --committed $(HANDOFF_SDC)/ports_committed.txt \
-	  --run $(TOP_SIGNOFF) --tolerance-ps $(HANDOFF_PORT_TOLERANCE) > $(HANDOFF_SDC)/ports.txt; status=$$?; \
-	  cat $(HANDOFF_SDC)/ports.txt; exit $$status
+handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_GRADES))
 
 $(eval $(call handoff-copy,gisors_cabac/gisors_cabac.upf,upf/gisors_cabac.upf,upf/gisors_cabac.upf,upf (committed),handoff))
 
@@ -274,12 +291,12 @@ handoff-plants: $(TOP_SIGNOFF)/report.json $(TILE_ABSTRACT)/cabac_tile.lef $(HAN
 	cp $(TILE_ABSTRACT)/* $(HANDOFF_PLANT)/views/
 	grep '^set_driving_cell' constraints/cabac_tile.func.sdc >> $(HANDOFF_PLANT)/views/abstract.sdc
 	$(HANDOFF_VIEWS) abstract --design cabac_tile --views $(HANDOFF_PLANT)/views \
-	  --functional-sdc constraints/cabac_tile.func.sdc --dest $(HANDOFF_PLANT)/handoff $(PLANT_HANDOFF) \
+	  --functional-sdc $(TILE_SDC) --dest $(HANDOFF_PLANT)/handoff $(PLANT_HANDOFF) \
 	  $(call expect-fail,abstract-driver,sets a driving cell)
 	cp $(TILE_ABSTRACT)/abstract.sdc $(HANDOFF_PLANT)/views/
 	sed -e 's/_FF_nldm/_SS_nldm/' $(TILE_ABSTRACT)/abstract_ff.log > $(HANDOFF_PLANT)/views/abstract_ff.log
 	$(HANDOFF_VIEWS) abstract --design cabac_tile --views $(HANDOFF_PLANT)/views \
-	  --functional-sdc constraints/cabac_tile.func.sdc --dest $(HANDOFF_PLANT)/handoff $(PLANT_HANDOFF) \
+	  --functional-sdc $(TILE_SDC) --dest $(HANDOFF_PLANT)/handoff $(PLANT_HANDOFF) \
 	  $(call expect-fail,abstract-corner,names views of corner ss besides ff)
 
 # layout: the tile's GDS where the top's, with eight tiles, belongs

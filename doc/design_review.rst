@@ -145,7 +145,9 @@ Findings on the landed design
 A reading of the first routed design, against the requirements and the
 specification, found three more faults (F1 to F3). A reading of release 1.0's
 records, with one fresh-clone ``make signoff`` of it, found six more (G1 to
-G6), which set the work of release 1.1.
+G6), which set the work of release 1.1. A reading of the speed-grade job
+(release 1.3, 900 MHz) found seven more (I1 to I7) in its first text and
+limits, fixed before the work started.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +334,63 @@ G6), which set the work of release 1.1.
      - Each new flop joins the chain right after the chain flop whose leaf it
        takes. The scan trace fails on any clocked scan flop off the chains.
      - the scan flush on the ECO's netlist; plant ``plant-spare``
+   * - I1
+     - Spare flops were free to move after placement in release 1.2, so a
+       later legalization (the clock tree's, repair's or the post-route ECO's)
+       could shift a cell that a metal change counts on.
+     - high
+     - Every spare is fixed after the first detailed placement
+       (``flow/common/spares_fix.tcl``). Each later stage's report gives the
+       spares' places and connections, which ``make check-spares`` holds to
+       the placed stage's.
+     - each stage's report of release 1.3; ``check-spares`` and its plant
+   * - I2
+     - A pending row under ``cabac_tile`` doesn't cover ``cabac_tile_900``, so
+       the grade's tile would end FAIL on the same mutant survivors, and the
+       grade's top fail ``levels`` with it.
+     - high
+     - The rows stand for every configuration of their level
+       (``cabac_tile*:mutants:all``, ``gisors_cabac*:levels``), with the same
+       reasons.
+     - the 900 MHz sign-off verdicts
+   * - I3
+     - Scaling the far neighbour's PMU budget with the period would give the
+       block 0.506 ns inside instead of 0.431 ns, though the wire across the
+       chip is no shorter.
+     - high
+     - The PMU handshake keeps 680 ps and the AXI4-Lite port 1.0 ns; only the
+       near neighbours (syntax streams, AXI4 master) keep their share of the
+       cycle.
+     - the 900 MHz sign-off's port paths
+   * - I4
+     - Folding the metal revision in before sizing the grade removes the ECO
+       flow and leaves no 1.2.1 layout to time at 900 MHz.
+     - medium
+     - The grade is sized first, on release 1.2.1's layouts rebuilt from its
+       tag in a clone of their own.
+     - run record speed-1
+   * - I5
+     - Spares fixed at insertion, before legalization, would sit on sites that
+       no legalizer has seen.
+     - medium
+     - They are inserted after global placement as before, legalized by the
+       first detailed placement with the rest, and fixed only then; the hook
+       fails on a spare without a legal place.
+     - the placed stage's report and placement check; ``check-spares``
+   * - I6
+     - Six whole sign-off runs would repeat function, logic, DRC, LVS and
+       routing on the same files and take the release run past three hours.
+     - medium
+     - The 900 MHz configurations run timing, power and drop alone; the
+       800 MHz configurations judge the rest once, on the same files.
+     - the release run's record and time
+   * - I7
+     - An SDC period of 1111.1 ps is longer than the limit's 1.111 ns, and a
+       workload run at 1.25 ns can't give the 900 MHz power.
+     - medium
+     - The SDCs' period is 1111 ps, and the 900 MHz configurations run the
+       workload at 1.111 ns (``power.workload``).
+     - the 900 MHz ``sdc`` and ``power`` checks
 
 Changes to the plan after the review
 ------------------------------------

@@ -14,7 +14,7 @@ The byte-for-byte comparison with make-signoff-10's DEFs could not be made: that
 on a machine that has since been replaced, and its record gives no hashes. These hashes are now recorded
 for the next comparison.
 
-The layouts were then timed with the 900 MHz SDCs of this commit's constraints (the same sources as at
+The layouts were then timed with the 900 MHz SDCs of commit 827ba4c (the same constraint sources as at
 800 MHz, with period 1111 ps and the 900 MHz port budgets as parameters), copied into the clone
 uncommitted, with no file of the layouts changed:
 

@@ -62,7 +62,7 @@ if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff} $text]} {
   error "handoff sdc: $mode still names the sign-off helper"
 }
 set handle [open $::env(OUT_DIR)/gisors_cabac.$mode.sdc w]
-puts $handle "# Written by flow/gisors_cabac/handoff_sdc.tcl from constraints/gisors_cabac.$mode.sdc on the layout of"
+puts $handle "# Written by flow/gisors_cabac/handoff_sdc.tcl from [file tail $::env(SDC_DIR)]/gisors_cabac.$mode.sdc on the layout of"
 puts $handle "# run $::env(RUN): each port budget counts from the clock pin named below, whose arrival lies nearest"
 puts $handle "# the mean register clock arrival at SS, TT and FF."
 foreach entry $resolved { puts $handle "#   [lindex $entry 0]: [lindex $entry 1]" }
