@@ -270,8 +270,8 @@ TOP_STANDIN = $(TOP_WORK)/standin
 TOP_NETLIST = $(TOP_SYNTH)/gisors_cabac.v
 TOP_SDC = $(TOP_GRADE_SDC)/gisors_cabac.func.sdc
 TOP_FLOW_SDC = $(abspath flow/gisors_cabac/flow.sdc)
-TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pdn.tcl pdn_join.tcl scan_stitch.tcl \
-  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl spares.tcl spares_fix.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) \
+TOP_FLOW_FILES = $(addprefix flow/gisors_cabac/,config.mk floorplan.tcl io.tcl pins_release_1.2.csv pdn.tcl pdn_join.tcl scan_stitch.tcl \
+  post_cts.tcl) $(addprefix flow/common/,scan_swap.tcl spares.tcl spares_fix.tcl post_dp.tcl scan_order.tcl post_grt.tcl set_rc.tcl final_rc.tcl) \
   $(TOP_SDC) $(TOP_FLOW_SDC)
 # As for the tile, the watched hooks and the tile's views are old to the flow
 TOP_FLOW = $(FLOW) -j1 -S DESIGN_CONFIG=$(abspath flow/gisors_cabac/config.mk) WORK_HOME=$(TOP_WORK) \
@@ -534,9 +534,10 @@ endef
 build/steps/signoff/%.pass: %
 	@date +%s > $@
 
-SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 signoff-top-900 \
-  signoff-top-900-north-off fourstate header-latency \
-  scan-flush flat-clock-top check-placed check-spares check-pins check-targets-final flat-timing-top flat-timing-top-900 upf-check plants handoff handoff-sdc-check
+SIGNOFF_STEPS = layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 check-block-power \
+  signoff-top-900 signoff-top-900-north-off fourstate header-latency scan-flush flat-clock-top check-placed check-spares \
+  check-pins check-tile-budgets check-targets-final flat-timing-top flat-timing-top-900 upf-check plants handoff \
+  handoff-sdc-check
 
 .PHONY: signoff layout-tile layout-top signoff-tile signoff-top signoff-top-north-off signoff-tile-900 signoff-top-900 \
   signoff-top-900-north-off flat-timing-top-900 fourstate header-latency scan-flush \
@@ -567,6 +568,23 @@ signoff-top-north-off: finish-top $(TOP_WORK)/bump_map.csv
 # as at 800 MHz: the top's run times the north-off mode at both corners.
 signoff-tile-900: finish-tile abstract-tile
 	$(SIGNOFF) signoff/cabac_tile_900.toml --only timing,power,ir --out build/signoff/cabac_tile_900
+
+# The tile's 900 MHz power as the top's 900 MHz configurations state it for each copy, written from the
+# grade's tile run (make block-power) and held to it
+.PHONY: block-power check-block-power check-block-power-plant
+block-power:
+	python3 scripts/block_power.py write build/signoff/cabac_tile_900 signoff/gisors_cabac_900.power.toml
+
+check-block-power:
+	python3 scripts/block_power.py check build/signoff/cabac_tile_900 signoff/gisors_cabac_900.power.toml
+
+# The same check must fail on a stated power 0.1 mW off the run's
+check-block-power-plant:
+	mkdir -p build/power_plant
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"= ([\d.]+)", lambda m: "= %.2f" % (float(m.group(1)) + 0.1), text), end="")' \
+	  signoff/gisors_cabac_900.power.toml > build/power_plant/power.toml
+	! python3 scripts/block_power.py check build/signoff/cabac_tile_900 build/power_plant/power.toml
 
 signoff-top-900: finish-top $(TOP_WORK)/bump_map.csv
 	$(SIGNOFF) signoff/gisors_cabac_900.toml --only timing,power,ir --out build/signoff/gisors_cabac_900
@@ -617,6 +635,32 @@ check-placed-plant: $(TILE_WORK)/place_timing.log
 	mkdir -p build/placed_plant
 	sed -E 's/^slow setup wns .*/slow setup wns -116.0/' $(TILE_WORK)/place_timing.log > build/placed_plant/place_timing.log
 	! python3 scripts/placed_timing.py --period-ps $(IMPL_PERIOD_PS) plant=build/placed_plant/place_timing.log
+
+# The tile's port budgets against the top's paths into and out of the tiles, at SS in func: the share of the
+# cycle that each path takes outside the tile must lie within its group's budget in the grade's tile SDC
+# $(call tile-budgets,TOP GRADE,TILE GRADE,OUT)
+define tile-budgets
+	mkdir -p $(dir $3)
+	ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef SDC=build/constraints/$1/gisors_cabac.func.sdc \
+	  CORNER=ss SRAM_VIEWS=$(abspath build/views) EXTRA_LIBS=$(TILE_ABSTRACT)/cabac_tile_ss.lib OUT=$3 \
+	  FLOW_HOME=$(FLOW_HOME) $(ROUTER) -log $3.log flow/gisors_cabac/tile_budgets.tcl > /dev/null
+	python3 scripts/tile_budgets.py $3.out.json $3.in.json --tile-sdc build/constraints/$2/cabac_tile.func.sdc \
+	  --tile-run build/signoff/$2
+endef
+
+.PHONY: check-tile-budgets check-tile-budgets-plant
+check-tile-budgets: $(TOP_WORK)/final_timing.log $(SRAM_LIBS)
+	$(call tile-budgets,gisors_cabac,cabac_tile,$(TOP_WORK)/tile_budgets/func_ss_800)
+	$(call tile-budgets,gisors_cabac_900,cabac_tile_900,$(TOP_WORK)/tile_budgets/func_ss_900)
+
+# The same check must fail on a tile SDC whose stream output budget is half the cycle
+check-tile-budgets-plant: $(TOP_WORK)/final_timing.log
+	mkdir -p build/budgets_plant
+	sed 's/^set STREAM_OUT_PS .*/set STREAM_OUT_PS 556/' build/constraints/cabac_tile_900/cabac_tile.func.sdc \
+	  > build/budgets_plant/cabac_tile.func.sdc
+	! python3 scripts/tile_budgets.py $(TOP_WORK)/tile_budgets/func_ss_900.out.json \
+	  $(TOP_WORK)/tile_budgets/func_ss_900.in.json --tile-sdc build/budgets_plant/cabac_tile.func.sdc \
+	  --tile-run build/signoff/cabac_tile_900
 
 # The top's pins and bumps are release 1.2's: the table that scripts/pin_table.py made from release 1.2's
 # hand-off LEF and bump map, against this layout's
@@ -709,7 +753,8 @@ upf-plant:
 	grep -q "ERROR u_tile_n3/VDD of PD_AON is on VDD_SW, not VDD" $(UPF_WORK)/plant/upf_check.log
 
 # Each layout check of our own, shown failing on its bad input (the scan flush runs its own in scan-flush)
-plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants check-spares-plant check-pins-plant check-placed-plant
+plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants check-spares-plant check-pins-plant \
+  check-placed-plant check-tile-budgets-plant check-block-power-plant
 
 # ---------------------------------------------------------------------------
 # Stage checks and continuous integration

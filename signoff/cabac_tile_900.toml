@@ -15,7 +15,7 @@ gds = "build/cabac_tile/final/cabac_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cabac_tile.func.sdc"]
-vars = { PERIOD_PS = "1111", PORT_IN_PS = "556", PORT_OUT_PS = "556" }
+vars = { PERIOD_PS = "1111", PORT_IN_PS = "556", PORT_OUT_PS = "556", STREAM_IN_PS = "780", STREAM_OUT_PS = "850" }
 
 [[mode]]
 name = "scan_shift"
@@ -47,8 +47,36 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the reset bypass for scan mode sits in the top's synchronizer; the tile port has no load"
 
-# Port budgets: every tile port is registered at its edge and given half a
-# cycle outside, because the top registers the other end beside the tile
+# Port budgets, derived from the top's paths into and out of the tiles at 900 MHz (the specification's tile
+# port budgets): the stream ports' other ends fan out across the spine or come from it, and the top takes up
+# to 823 ps outside syn_ready and 752 ps outside syn_data; the other ports' top paths take at most 494 ps, so
+# they keep half the cycle
+[[timing.port]]
+name = "syn_valid"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "syn_data*"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "syn_ready"
+modes = ["func"]
+output_ns = [0.0, 0.850]
+
+[[timing.port]]
+name = "sub_*"
+modes = ["func"]
+output_ns = [0.0, 0.850]
+
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -11,10 +11,12 @@ include $(FLOW_COMMON)/asap7.mk
 export SDC_FILE = $(FLOW_TILE)/flow.sdc
 
 # Floorplan
-# Utilization counts the SRAMs too. All pins sit on the bottom edge, which faces the spine.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 1
+# The outline is release 1.2's, fixed: 94.106 um square with a 1 um margin to the core, which sized it at
+# 54% utilization of that release's synthesized area, SRAMs included. Sized from the 900 MHz synthesis the
+# same way, it grew to 94.350 um, past the specification's 8,856 um2. All pins sit on the bottom edge, which
+# faces the spine.
+export DIE_AREA = 0 0 94.106 94.106
+export CORE_AREA = 1 1 93.106 93.106
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

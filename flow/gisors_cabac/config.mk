@@ -47,6 +47,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io.tcl
+# Release 1.2's pins, from the committed table
+export PIN_TABLE = $(FLOW_DIR)/pins_release_1.2.csv
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_join.tcl
 export MACRO_ROWS_HALO_X = 0
@@ -63,8 +65,10 @@ export SPARE_AREA = spine
 export SPARE_PITCH = 32
 export SPARE_REACH = 25
 export SPARE_SHARE = 0.01
-# Fixed in place once detailed placement has legalized them
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares_fix.tcl
+# Fixed in place once detailed placement has legalized them; setup is then repaired on the placed design,
+# since the paths from the north row's clamps to the scan ports need it before the clock tree
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_dp.tcl
+export PLACE_REPAIR_SETUP = 1
 
 # Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
