@@ -787,7 +787,7 @@ check-stage-plant: $(TILE_WORK)/place_timing.log
 
 # Steps run side by side in CI_JOBS jobs of at most three cores each, which keeps CI within the machine's 15
 # cores. The longest steps are listed first, so that they start first.
-CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function \
+CI_STEPS = ci-mutants ci-early ci-targets ci-tile-flow ci-equivalence ci-coverage ci-function-800 ci-function-900 \
   ci-fourstate ci-header ci-unit ci-model
 CI_JOBS = 5
 CI_CORES = FLOW_THREADS=3 SYNTH_THREADS=3 EQUIV_THREADS=3 SIM_THREADS=2 SIGNOFF_CORES=3
@@ -809,13 +809,15 @@ ci-unit:
 	if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi
 
 # The locked testbench on the locked design files, under both grades' configurations, which name the same
-# design files
-ci-function:
-	failed=""; for config in gisors_cabac cabac_tile gisors_cabac_900 cabac_tile_900; do \
+# design files: one step for each grade
+ci-function: ci-function-800 ci-function-900
+
+ci-function-%:
+	failed=""; for config in $(if $(filter 800,$*),gisors_cabac cabac_tile,gisors_cabac_900 cabac_tile_900); do \
 	  $(SIGNOFF) signoff/$$config.toml --only lock,design,bench --out build/signoff/function_$$config || \
 	    failed="$$failed $$config"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci-function failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "ci-function-$* failed:$$failed"; exit 1; fi
 
 ci-tile-flow: place-tile check-stage-tile check-stage-plant
 

@@ -59,8 +59,8 @@ reason = "every burst has 16-byte beats (awsize 4), INCR bursts, awcache 0011 an
 
 [[allow]]
 what = "unread_input"
-names = ["m_axi_bid", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "the writer counts responses whatever their ID, and the registers are 32-bit words, so the two low address bits select nothing"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, so the two low address bits select nothing"
 
 # Resets
 [[crossing]]

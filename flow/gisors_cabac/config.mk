@@ -70,6 +70,10 @@ export SPARE_SHARE = 0.01
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/post_dp.tcl
 export PLACE_REPAIR_SETUP = 1
 
+# Slew repaired with a 10% margin under the SDC's 250 ps at every repair before routing: sign-off's
+# extraction read five pins on long spine nets at 256 to 258 ps where the flow's own read them under 250
+export SLEW_MARGIN = 10
+
 # Setup repair after the tree and on global routes; hold waits for the post-route ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_grt.tcl
