@@ -382,18 +382,19 @@ route-top: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/grt_timing.log
 	$(TOP_FLOW) route
 
-# Post-route ECO, as in the tile, with the tiles' views at each corner
+# Post-route ECO, as in the tile, with the tiles' views at each corner, on constraints of its own
+# (flow/gisors_cabac/eco.sdc) that hold scan_mode at 0
 eco-top: $(TOP_WORK)/eco.log
 
 TOP_ECO_INPUTS = $(TOP_WORK)/stamps/eco.sha256
-$(eval $(call stage-inputs,$(TOP_ECO_INPUTS),flow/common/eco.tcl flow/common/eco.mk))
+$(eval $(call stage-inputs,$(TOP_ECO_INPUTS),flow/common/eco.tcl flow/common/eco.mk flow/gisors_cabac/eco.sdc))
 
 $(TOP_WORK)/eco.log: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS)
 	if [ ! -f $(TOP_RESULTS)/5_route_unrepaired.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $@ ]; then \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb; \
 	fi
 	ODB=$(TOP_RESULTS)/5_route_unrepaired.odb OUT_ODB=$(TOP_RESULTS)/5_4_eco.odb REPORT=$(TOP_WORK)/eco_changes.txt \
-	  SDC=$(TOP_FLOW_SDC) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M7 DONT_USE="$(ECO_DONT_USE)" \
+	  SDC=$(abspath flow/gisors_cabac/eco.sdc) PROJECT_ROOT=$(CURDIR) LAYERS=M2-M7 DONT_USE="$(ECO_DONT_USE)" \
 	  EXTRA_LIBS_SLOW=$(TILE_ABSTRACT)/cabac_tile_ss.lib EXTRA_LIBS_FAST=$(TILE_ABSTRACT)/cabac_tile_ff.lib \
 	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) FLOW_HOME=$(FLOW_HOME) \
 	  $(ROUTER) -log $@.tmp flow/common/eco.tcl

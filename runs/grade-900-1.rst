@@ -57,8 +57,23 @@ are given where a sign-off run read the same layout.
      - the flow's constraints at the top free ``scan_mode`` as well as
        ``scan_en`` (the tile's already freed both)
      - as 2
+     - +83.3, +55.5, +8.2 ps
+     - OpenSTA reads 199.8 ps of slew at worst on the flow's extraction, and
+       sign-off's ``electrical`` passes. Sign-off's hold at FF fails by
+       2.9 ps on 30 input ports (``syn_valid[4]`` to its skid register): the
+       ports' budgets count from the register clock pin nearest the mean
+       arrival, which sign-off picks at each corner alone and the ECO stage
+       once for both, and at FF sign-off's pin arrived 11 ps earlier. A stage
+       run with constraints that held ``scan_mode`` at 0 again gave the same
+       layout, so the freed ``scan_mode`` was not the cause.
+   * - 5
+     - the post-route ECO stage on constraints of its own
+       (``flow/gisors_cabac/eco.sdc``): ``scan_mode`` at 0, and the inputs'
+       minimum arrival taken 15 ps earlier, so that it pads the input ports
+       for the difference of reference pins; sign-off's constraints keep 0
+     - as 2
+     - +83.3, +52.8, +8.1 ps (720 cells added by the stage)
      - see the release run
-     - 
 
 A first attempt at the slew fix, a ``repair_design`` with the same margin
 inside the post-route ECO stage, was run on a copy of iteration 2's routed
