@@ -2,7 +2,12 @@ Gisors-CABAC integration notes
 ==============================
 
 Gisors-CABAC goes into the 8K encoder chip as one hard block of 419.624 um by
-255.712 um. Eight copies of the hardened tile partition ``cabac_tile`` sit in
+255.712 um. Release 1.3 comes in two speed grades, 800 MHz and 900 MHz at the
+same corner, from one layout: the hand-off views serve both, and each grade
+has its own set of SDCs (``sdc_800mhz``, ``sdc_900mhz``). Its outline, top
+pins and bump map are release 1.2's, as the committed table
+``flow/gisors_cabac/pins_release_1.2.csv`` gives them and ``make check-pins``
+holds them, so the block drops into the place that release 1.2.1 holds. Eight copies of the hardened tile partition ``cabac_tile`` sit in
 two rows, and a horizontal spine between them holds all of the top's logic.
 Every signal pin is on the west or the east edge, inside the spine band, and
 the three supplies come in through bumps on the block's M9 straps. The
@@ -15,7 +20,10 @@ specification.
 The layout figures below come from top-route-5 and tile-route-2 and from the
 runs on them named in each table. The drop figures come from sign-off's power
 and drop checks with the current bump map on the same layout (run records
-top-bumps-1 and top-north-off-1).
+top-bumps-1 and top-north-off-1). Release 1.3 placed every cell again but kept
+the outline, the tile placement, the pins and the bumps, so those tables hold
+for it; its timing, power and drop at both grades are in the README and the
+release notes.
 
 Outline and placement
 ---------------------
@@ -435,9 +443,14 @@ manifest too.
    * - ``gisors_cabac/gisors_cabac_{SS,TT,FF}.spef``
      - the block's parasitics at each corner
      - ``make signoff-top``
-   * - ``gisors_cabac/gisors_cabac.{func,func_north_off,scan_shift}.sdc``
-     - constraints of each mode, with the port budgets' reference pins written
-       out, so that they read in any timer without the sign-off command
+   * - ``gisors_cabac/sdc_800mhz/gisors_cabac.{func,func_north_off,scan_shift}.sdc``
+     - constraints of each mode for the 800 MHz grade (core_clk 1250 ps), with
+       the port budgets' reference pins written out, so that they read in any
+       timer without the sign-off command
+     - ``make handoff``
+   * - ``gisors_cabac/sdc_900mhz/gisors_cabac.{func,func_north_off,scan_shift}.sdc``
+     - the same for the 900 MHz grade (core_clk 1111 ps, the 900 MHz port
+       budgets); the views are the same for both grades
      - ``make handoff``
    * - ``kit/icg_views.py``
      - writes copies of the kit's sequential Liberty views whose clock gates
@@ -518,47 +531,60 @@ Metal-only changes
 
 Both levels carry spare cells (specification, Spare cells), so that a late
 functional change can be made in the metal layers alone, with every base mask
-as released. Release 1.2.1 makes one such change on release 1.2, and its
-scripts are the method for the next:
+as released. From release 1.3 on the spares are fixed in place after the first
+detailed placement, and every later stage's report shows their places and
+connections unchanged (``make check-spares``), so a change can count on where
+they stand. Release 1.2.1 made one such change on release 1.2 (``AXI_ERR`` and
+the ID, run record eco-1.2.1), which release 1.3 folds into the RTL. Its
+scripts stay as the method for the next change on release 1.3's layout; they
+last ran at tag ``v1.2.1`` (make-signoff-10), where ``eco/`` and the
+configurations ``gisors_cabac_eco`` and ``gisors_cabac_eco_north_off`` show a
+complete change. The next change gives them:
 
-1. The frozen release's RTL, testbench and scripts are left as they are, so
-   that ``make`` rebuilds its database. The change goes into ``eco/`` as a
-   patch of ``rtl/`` and ``tb/`` (``make eco-src`` applies it to a copy in
-   ``build/gisors_cabac_eco/src``), and the patched copy is synthesized
-   (``make eco-synth``). The testbench hunks only add checks, except for
-   constants that the change itself alters.
-2. The change's logic is written once more as a small module cut at nets that
-   the routed layout already has: flop outputs, the D nets of the registers
-   it changes, ports (``eco/axi_err_delta.sv``). Synthesis maps it onto the
-   spare kinds alone, with no net driving more than three inputs (``make
-   eco-delta``). Logic is best merged where slack is large: AXI_ERR is merged
-   into the cfg side's read data, a core cycle after the core's response,
-   because the core's own read mux had about 45 ps left at SS and the spares
-   stand up to 30 um apart.
-3. ``flow/gisors_cabac/eco_bind.tcl`` binds each gate and flop to the nearest
-   free spare of its kind (``build/gisors_cabac_eco/binding.csv``). A new
-   flop takes the clock leaf and scan enable of the nearest chain flop whose
-   way back to ``core_clk`` passes buffers and inverters only, so no clock gate
-   closes it, and it joins the chain right after that flop. Spare buffers, or
-   pairs of spare inverters, then serve as repeaters on every net of the
-   change whose loads see more than the slew limit at SS on placement
-   parasitics (``eco_repeat.tcl``).
-4. ``flow/gisors_cabac/eco_route.tcl`` routes the touched nets in a scratch
-   session from the bound DEF, in which every other net is special wiring,
-   and ``eco_splice.py`` puts their wiring alone into the bound DEF. No
-   neighbour or clock trunk moves, and fill and taps stay. Where the router
-   leaves violations, the spares next to them are left out and the binding
-   and routing run again, at most three times.
-5. The flow's final report and GDS run on the result as its variant ``eco``,
-   and ``signoff/gisors_cabac_eco.toml`` judges it: ``frozen`` against the
-   release's DEF with its base layers kept, goals of zero on cells added,
-   removed, moved and resized, ``equiv`` against the patched synthesis and
-   ``rtl`` against the patched RTL, with every other check of the top.
+- a patch of ``rtl/`` and ``tb/`` (``ECO_PATCH``), which ``make eco-src``
+  applies to a copy in ``build/gisors_cabac_eco/src`` and ``make eco-synth``
+  synthesizes; the testbench hunks only add checks, except for constants that
+  the change itself alters;
+- the change's logic written once more as a small module cut at nets that the
+  routed layout already has, with its SDC (``ECO_DELTA``, ``ECO_DELTA_SDC``,
+  ``ECO_DELTA_TOP``), which synthesis maps onto the spare kinds alone;
+- where the change adds flops, the rules for their places in
+  ``flow/gisors_cabac/eco_bind.tcl``, which now name 1.2.1's new flops;
+- a sign-off configuration of its own, as ``gisors_cabac_eco`` at ``v1.2.1``:
+  ``frozen`` against the release's DEF with its base layers kept, goals of zero
+  on cells added, removed, moved and resized, ``equiv`` against the patched
+  synthesis and ``rtl`` against the patched RTL.
 
-The scan flush (``make scan-flush-eco``) and flat timing (``make
-flat-timing-eco``) run on the ECO's netlist as on the base's. Where a change
-needs a kind or a distance that the spares lack, it is not metal-only, and
-the answer is a new spare plan in the base layers, released as such.
+The method itself is unchanged:
+
+1. ``make layout-eco ECO_PATCH=... ECO_DELTA=... ECO_DELTA_SDC=...
+   ECO_DELTA_TOP=...`` maps the delta onto the spare kinds, with no net
+   driving more than three inputs. Logic is best merged where slack is large:
+   1.2.1 merged ``AXI_ERR`` into the cfg side's read data, a core cycle after
+   the core's response.
+2. ``flow/gisors_cabac/eco_bind.tcl`` binds each gate and flop to the nearest
+   free spare of its kind. A new flop takes the clock leaf and scan enable of
+   the nearest chain flop whose way back to ``core_clk`` passes buffers and
+   inverters only, so no clock gate closes it, and it joins the chain right
+   after that flop. Spare buffers, or pairs of spare inverters, serve as
+   repeaters on every net of the change whose loads see more than the slew
+   limit at SS (``eco_repeat.tcl``).
+3. ``flow/gisors_cabac/eco_route.tcl`` routes the touched nets in a scratch
+   session in which every other net is special wiring, and ``eco_splice.py``
+   puts their wiring alone into the bound DEF. Where the router leaves
+   violations, the spares next to them are left out and the binding and
+   routing run again, at most three times.
+4. The flow's final report and GDS run on the result as its variant ``eco``,
+   and the change's configuration judges it. The scan flush (``make
+   scan-flush-eco``) and flat timing (``make flat-timing-eco``) run on the
+   ECO's netlist as on the base's.
+
+At 900 MHz the spare gates are slower than the logic that synthesis builds:
+1.2.1's read path through spare x1 gates missed 900 MHz by 111.6 ps (run
+speed-1). A change on a path with less slack than that needs faster spares or
+a path with room. Where a change needs a kind or a distance that the spares
+lack, it is not metal-only, and the answer is a new spare plan in the base
+layers, released as such.
 
 What was run and what was not
 -----------------------------

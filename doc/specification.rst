@@ -620,7 +620,11 @@ gate and the north tiles' root gates, which only the phase register and
 Constraints
 -----------
 
-Every mode has its own SDC in ``constraints/``, in ps and fF. All modes share
+Every mode has one SDC source in ``constraints/``, in ps and fF, which serves
+both speed grades: the functional modes take the clock period and the port
+budgets as parameters, which each sign-off configuration sets as its mode's
+variables, and ``scripts/grade_sdc.py`` writes each grade's files with those
+values for the tools that read one SDC (section Speed grades). All modes share
 the uncertainties (30 ps setup, 8 ps hold) and the on-chip variation. We derate
 cells and nets by 5% early and late, and the SRAMs by 10% because their Liberty
 has a typical view only. Inputs are driven by BUFx4 and outputs see 3 fF.
@@ -630,40 +634,58 @@ has a typical view only. Inputs are driven by BUFx4 and outputs see 3 fF.
 
    * - ports
      - clock
-     - outside the block (ps)
+     - outside the block at 800 MHz (ps)
+     - at 900 MHz (ps)
      - source and reason
    * - ``syn_valid``, ``syn_data``
      - core_clk
      - 560
-     - requirements
+     - 498
+     - requirements; a near neighbour on the same clock keeps its share
+       (44.8%) of the cycle
    * - ``syn_ready``
      - core_clk
      - 560
+     - 498
      - ours: it returns to the producers of ``syn_valid``
    * - ``m_axi_*`` outputs
      - core_clk
      - 625
-     - requirements
+     - 556
+     - requirements; half the cycle, kept as a share
    * - ``m_axi_*`` inputs
      - core_clk
      - 625
+     - 556
      - ours: the NoC registers ready and response like the data
    * - ``s_axil_*``
      - cfg_clk
      - 1000
-     - requirements
+     - 1000
+     - requirements; the register port keeps 1.0 ns each way
    * - ``cfg_irq``
      - cfg_clk
+     - 1000
      - 1000
      - ours: it goes to the same controller as the register port
    * - ``cfg_phase``
      - core_clk
      - 625
-     - ours: it tells outside logic which core edge is a cfg edge
+     - 556
+     - ours: it tells outside logic which core edge is a cfg edge; half the
+       cycle, rounded up
    * - ``pmu_pwr_req``, ``pmu_pwr_ack``
      - core_clk
      - 680
-     - requirements (far neighbour)
+     - 680
+     - requirements (far neighbour): mostly wire across the chip, which a
+       faster grade doesn't shorten, so the budget is kept and the block
+       has 431 ps inside at 900 MHz
+   * - ``scan_in*``, ``scan_out*``
+     - core_clk
+     - 625
+     - 556
+     - ours: the chains keep a budget in the functional modes; half the cycle
 
 The three resets enter two-flop synchronizers. They carry a 1000 ps
 ``set_max_delay -ignore_clock_latency`` to the first stage and no hold check.
@@ -673,14 +695,138 @@ are held at 0 by case analysis, which removes the north tiles' paths. In
 ``scan_shift`` the clock is 10 ns, ``scan_en`` and ``scan_mode`` are 1, and every
 port gets half the shift cycle.
 
-Every tile port is registered at the tile edge and gets half a cycle on each
-side (625 ps in function, 5 ns in shift). The top registers the other end
-beside the tile, so each side's half cycle covers the flop and at most a short
-wire. The scan outputs are the exception: each comes from its chain's last
+Every tile port is registered at the tile edge. The tile's budgets give the
+share of the cycle that the top takes outside each port, counted from the
+tile's mean register clock arrival; they are the team's, derived from the
+top's paths into and out of the tiles (section Speed grades). The control,
+context and scan ports keep half a cycle (625 ps at 800 MHz, 556 ps at 900 MHz,
+5 ns in shift), because the top registers their other end beside the tile.
+The stream ports' other ends reach across the spine: ``syn_ready`` and the
+substream outputs fan out to the spine's slice registers and the merger's
+capture, and ``syn_data``, ``syn_valid`` and ``rst_n`` come from them, so the
+top takes 850 ps outside the stream outputs and 780 ps outside the stream
+inputs, at both grades. The scan outputs are the exception: each comes from its chain's last
 register, wherever the stitch leaves it. In releases 1.1 and 1.1.1 the tile's
 chain 2 ends on the reset register, whose output also feeds the tile's reset
 tree, and ``scan_out[2]`` is 578.9 ps from the tile's clock pin at SS, which
 makes the top's worst setup path (+46.3 ps, Gisors-CABAC, section Status).
+
+Speed grades
+------------
+
+Release 1.3 closes the block at a second speed grade, core_clk at 900 MHz
+(1111 ps) at the same corner (SS, 0.63 V, 100 C), with cfg_clk at 450 MHz
+divided from it and scan shift at 100 MHz as before. One layout at each level
+serves both grades: it is made with the 900 MHz SDCs and judged by the
+800 MHz configurations too. The function, outline, pins and bumps are
+release 1.2's, so the block drops into the same place on the chip.
+
+Periods and budgets. The SDCs' period is 1111 ps: sign-off takes the limits'
+1.111 ns as the longest period, so 1111.1 ps would fail. The syntax streams
+and the AXI4 master are near neighbours on the same clock and keep their share
+of the cycle (44.8% and half); the PMU handshake is mostly wire across the
+chip, which a faster grade doesn't shorten, so it keeps 680 ps, and the
+register port keeps 1.0 ns each way (the top port budgets above). Scaling the
+PMU budget with the period would have left the block 0.506 ns inside instead
+of 0.431 ns (design review, case I3). cfg_phase and the scan ports keep half
+the cycle, rounded up to 556 ps.
+
+Each functional mode has one SDC source. Its parameters are the period
+(``PERIOD_PS``) and the port budgets: at the top ``SYNTAX_PS``, ``AXI_PS``,
+``AXIL_PS``, ``PMU_PS`` and ``HALF_PS``, in the tile ``PORT_IN_PS``,
+``PORT_OUT_PS``, ``STREAM_IN_PS`` and ``STREAM_OUT_PS``. Each grade's values
+stand in its sign-off configuration, beside the limits file that holds the
+grade's limits: ``cabac_tile`` and ``gisors_cabac`` for 800 MHz,
+``cabac_tile_900`` and ``gisors_cabac_900`` for 900 MHz. The shift mode does
+not depend on the grade.
+
+.. list-table:: Tile port budgets: the share outside each port (ps)
+   :header-rows: 1
+
+   * - ports
+     - 800 MHz
+     - 900 MHz
+     - the top's largest share at 900 MHz
+     - reason
+   * - ``syn_valid``, ``syn_data``, ``rst_n``
+     - 780
+     - 780
+     - 752.1 (``syn_data`` of tile s3)
+     - they come from the spine's slice registers and the power controller
+       across the spine
+   * - ``syn_ready``, ``sub_valid``, ``sub_data``, ``sub_last``, ``sub_bytes``
+     - 850
+     - 850
+     - 822.9 (``syn_ready`` of tile s2)
+     - ``syn_ready`` enables the 40-odd registers of its stream's slice, and
+       the substream outputs go to the merger's capture
+   * - other inputs (``sub_ready``, ``ctx_init_*``, ``ctl_start``, scan)
+     - 625
+     - 556
+     - 494.2 (``sub_ready`` of tile s0)
+     - the top registers the other end beside the tile: half the cycle
+   * - other outputs (``ctl_*``, scan)
+     - 625
+     - 556
+     - 465.0 (``ctl_length`` of tile n3)
+     - as above
+
+The shares are counted from the tile's mean register clock arrival, as the
+tile's SDC counts its budgets, on the top's routed paths at SS in func
+(``flow/gisors_cabac/tile_budgets.tcl``, ``scripts/tile_budgets.py``; ``make
+check-tile-budgets`` holds every path to its group's budget at both grades).
+The paths from a tile straight to a top port (16, the scan outputs) are timed
+by the top's own port budgets. Release 1.2 gave every tile port half the cycle
+on both sides; the stream ports' top paths already took more than that, which
+only flat timing covered. The same layout serves both grades, so the stream
+budgets are the same picoseconds at 800 MHz.
+
+Sizing the grade. Run speed-1 timed release 1.2.1's layouts, rebuilt from
+its tag, at 900 MHz before any implementation run (design review, case I4).
+The tile missed by 25.2 ps, the top by 61.8 ps and flat by 62.0 ps; every
+failing path was limited by cell delay in logic that synthesis had shaped for
+1.25 ns (the arithmetic coder's ripple adder in the tile, the merger's address
+adder at the top, and at cfg_clk the revision's read path built of spare x1
+gates). No path was limited by wire, SRAM access or clock arrival, and the
+ports, the tile boundary and the north clamps had room. The plan was the
+flow's alone, and so it went:
+
+.. list-table:: What each class needed
+   :header-rows: 1
+
+   * - class
+     - at 900 MHz on 1.2.1's layouts (speed-1)
+     - what closed it
+   * - inside the tile
+     - -25.2 ps, 4 endpoints
+     - synthesis at 1111 ps, which builds the coder's sums for the period;
+       the tile's outline fixed at release 1.2's
+   * - spine logic
+     - -61.8 ps, 66 endpoints
+     - synthesis at 1111 ps for the merger's address lanes, and setup repair
+       on the placed top
+   * - cfg_clk
+     - -111.6 ps (flow's extraction)
+     - the fold-in: ``AXI_ERR``'s read path synthesized from the RTL
+   * - tiles' minimum period at the top
+     - -32.9 ps
+     - the tile's own closure, through its new views
+   * - clamp paths from the north row to the scan outputs
+     - met at 1.2.1's routed top; -77.5 ps on the new placement before any
+       repair
+     - setup repair after the first detailed placement
+   * - ports, tile to spine, spine to tile
+     - met
+     - nothing
+   * - SLVT share, useful skew, RTL changes
+     - 
+     - none needed
+
+Placed timing at SS with scan flops, clock gates, derates and uncertainty in
+stands within 5% of the period at both levels before routing starts (``make
+check-placed``). Power at 900 MHz is about an eighth higher than at 800 MHz;
+each rail's drop stays within its share without a change to the grid (section
+Power, and the targets of Gisors-CABAC).
 
 Floorplan
 ---------
@@ -1012,7 +1158,7 @@ read mux instead cost up to 247 ps of setup at SS, because that path had
 little slack left, while the cfg side has a full core cycle from the core's
 response.
 
-The change's logic (``eco/axi_err_delta.sv``) maps onto 51 spare gates (14
+The change's logic (``eco/axi_err_delta.sv`` at tag ``v1.2.1``) maps onto 51 spare gates (14
 inverters, 14 NAND2, 15 NOR2 and 8 OAI22, with no net driving more than three
 inputs), 12 spare flops and 20 spare buffers: four as input buffers of the
 ``bid`` inputs, which release 1.2 leaves unread, and 16 as repeaters where
@@ -1020,8 +1166,15 @@ the change's nets ran over the slew limit. They come from 14 of the spine's
 groups, most from the four next to the register port (run record eco-1.2.1).
 The ``bid`` flops stand three quarters of the way from the ports to the
 writer, so the wire gives their inputs the hold delay at FF that no new delay
-cell may give. The RTL of the revision is the frozen RTL
-with the patch in ``eco/``.
+cell may give. The RTL of release 1.2.1 is release 1.2's RTL with the patch in
+``eco/`` at tag ``v1.2.1``.
+
+Release 1.3 folds the revision into the RTL and testbench, as a new mask set
+does: ``AXI_ERR`` and the ID are synthesized from ``rtl/`` with the rest, and
+every cell is placed again. ``eco/`` and the revision's configurations left the
+tree with the fold-in; releases 1.2 and 1.2.1 build from their tags. In the
+fold-in the read path of ``AXI_ERR`` is the RTL's own, so the cfg_clk path
+that the spares made slow at 900 MHz (-111.6 ps in run speed-1) is gone.
 
 Verification
 ------------

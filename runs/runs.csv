@@ -127,3 +127,6 @@ make-signoff-10,2026-12-22,d347961,both,make signoff,65.9,,6.0,0,0,,208257,relea
 handoff-sdc-eco-1,2026-12-22,31a89c7,top,make handoff-sdc-check-eco,,,,,,,,in make-signoff-10's clone after its run: the ECO's hand-off SDCs on its hand-off views within 1.2 ps of the ECO's sign-off run and 2.2 ps of the committed SDCs at SS TT FF in every mode; passed in 6.9 min
 flat-clock-eco-1,2026-12-22,a981bc6,top,make flat-clock-eco,,,,,,,,in make-signoff-10's clone: the ECO's top and routed tiles flat at SS and FF; latest arrival 464.9 ps (463.8 in 1.2) and 453.7 ps through the divider (451.2); spread 56.9 ps over 43925 flops and 31.7 ps in a tile
 make-signoff-11,2026-12-22,4f33e3b,both,make signoff,65.9,,6.0,0,0,,208257,make signoff in a fresh clone at fourteen sign-off cores with the ECO's flat clock and hand-off SDC check among its steps: 23 of 23 in 180 min; every figure of the five sign-off reports equal to make-signoff-10's; hand-off SDC check of the ECO passes; no tag
+speed-1,2026-12-22,d347961,both,timing at 900 MHz,-61.8,,6.0,,,,,release 1.2.1's layouts rebuilt from tag v1.2.1 in a clone of their own and timed with the 900 MHz SDCs of 827ba4c: tile -25.2 ps (4 endpoints); top -61.8 ps (66 endpoints); flat -62.0 ps; every failing path limited by cell delay; hold unchanged
+grade-900-1,2026-12-22,43c081b,both,layout iterations,52.8,,8.1,0,,,,five iterations of the 900 MHz layouts (outline and pins of 1.2; placement repair; slew margin; scan_mode freed; ECO input hold pad); last: tile +23.3 and top +52.8 ps routed on the flow's extraction
+record-1.3,2026-12-22,43c081b,both,signoff --record,28.7,,4.1,0,0,,,sign-off of 43c081b's layouts with --record in the working build: cabac_tile OPEN (mutants) +130.3/+5.5 ps; cabac_tile_900 PARTIAL +28.7/+5.5 ps 19.21 mW; gisors_cabac OPEN (levels) +140.5/+4.1 ps 153.2 mW; north-off runs' power and drop
