@@ -698,14 +698,12 @@ port gets half the shift cycle.
 Every tile port is registered at the tile edge. The tile's budgets give the
 share of the cycle that the top takes outside each port, counted from the
 tile's mean register clock arrival; they are the team's, derived from the
-top's paths into and out of the tiles (section Speed grades). The control,
-context and scan ports keep half a cycle (625 ps at 800 MHz, 556 ps at 900 MHz,
-5 ns in shift), because the top registers their other end beside the tile.
-The stream ports' other ends reach across the spine: ``syn_ready`` and the
-substream outputs fan out to the spine's slice registers and the merger's
-capture, and ``syn_data``, ``syn_valid`` and ``rst_n`` come from them, so the
-top takes 850 ps outside the stream outputs and 780 ps outside the stream
-inputs, at both grades. The scan outputs are the exception: each comes from its chain's last
+top's paths into and out of the tiles (section Speed grades). The control
+ports keep about half a cycle (625 ps at 800 MHz, 600 ps in and 556 ps out at
+900 MHz, 5 ns in shift), because the top registers their other end near the
+tile. The other ends of the stream, context-init and scan-in ports reach
+across the spine, so the top takes 850 ps outside ``syn_ready`` and the
+substream outputs and 780 ps outside the spine-wide inputs, at both grades. The scan outputs are the exception: each comes from its chain's last
 register, wherever the stitch leaves it. In releases 1.1 and 1.1.1 the tile's
 chain 2 ends on the reset register, whose output also feeds the tile's reset
 tree, and ``scan_out[2]`` is 578.9 ps from the tile's clock pin at SS, which
@@ -734,7 +732,7 @@ the cycle, rounded up to 556 ps.
 Each functional mode has one SDC source. Its parameters are the period
 (``PERIOD_PS``) and the port budgets: at the top ``SYNTAX_PS``, ``AXI_PS``,
 ``AXIL_PS``, ``PMU_PS`` and ``HALF_PS``, in the tile ``PORT_IN_PS``,
-``PORT_OUT_PS``, ``STREAM_IN_PS`` and ``STREAM_OUT_PS``. Each grade's values
+``PORT_OUT_PS``, ``SPINE_IN_PS`` and ``SPINE_OUT_PS``. Each grade's values
 stand in its sign-off configuration, beside the limits file that holds the
 grade's limits: ``cabac_tile`` and ``gisors_cabac`` for 800 MHz,
 ``cabac_tile_900`` and ``gisors_cabac_900`` for 900 MHz. The shift mode does
@@ -746,30 +744,34 @@ not depend on the grade.
    * - ports
      - 800 MHz
      - 900 MHz
-     - the top's largest share at 900 MHz
+     - the top's largest share
      - reason
-   * - ``syn_valid``, ``syn_data``, ``rst_n``
+   * - ``syn_valid``, ``syn_data``, ``rst_n``, ``ctx_init_*``, ``scan_in``
+       (``SPINE_IN_PS``)
      - 780
      - 780
-     - 752.1 (``syn_data`` of tile s3)
-     - they come from the spine's slice registers and the power controller
-       across the spine
+     - @SPINE_IN@
+     - they come from across the spine: the spine's slice registers, the
+       power controller, the context-init unit that serves all eight tiles,
+       and the top's chains, stitched by place
    * - ``syn_ready``, ``sub_valid``, ``sub_data``, ``sub_last``, ``sub_bytes``
+       (``SPINE_OUT_PS``)
      - 850
      - 850
-     - 822.9 (``syn_ready`` of tile s2)
+     - @SPINE_OUT@
      - ``syn_ready`` enables the 40-odd registers of its stream's slice, and
        the substream outputs go to the merger's capture
-   * - other inputs (``sub_ready``, ``ctx_init_*``, ``ctl_start``, scan)
+   * - other inputs: ``sub_ready``, ``ctl_start`` (``PORT_IN_PS``)
+     - 625
+     - 600
+     - @PORT_IN@
+     - the top registers the other end near the tile; at 900 MHz the largest
+       share (``ctl_start``) left too little of half the cycle
+   * - other outputs: ``ctl_*``, ``scan_out`` (``PORT_OUT_PS``)
      - 625
      - 556
-     - 494.2 (``sub_ready`` of tile s0)
+     - @PORT_OUT@
      - the top registers the other end beside the tile: half the cycle
-   * - other outputs (``ctl_*``, scan)
-     - 625
-     - 556
-     - 465.0 (``ctl_length`` of tile n3)
-     - as above
 
 The shares are counted from the tile's mean register clock arrival, as the
 tile's SDC counts its budgets, on the top's routed paths at SS in func
@@ -777,9 +779,12 @@ tile's SDC counts its budgets, on the top's routed paths at SS in func
 check-tile-budgets`` holds every path to its group's budget at both grades).
 The paths from a tile straight to a top port (16, the scan outputs) are timed
 by the top's own port budgets. Release 1.2 gave every tile port half the cycle
-on both sides; the stream ports' top paths already took more than that, which
-only flat timing covered. The same layout serves both grades, so the stream
-budgets are the same picoseconds at 800 MHz.
+on both sides; the top's paths to and from the spine-wide ports already took
+more than that, which only flat timing covered. The budgets were first derived
+on the first 900 MHz layout, where ``ctx_init_*`` and ``scan_in`` took at most
+298 and 264 ps; on a later layout they took 755 and 715 ps, so they joined the
+spine group. The same layout serves both grades, so the spine budgets are the
+same picoseconds at 800 MHz.
 
 Sizing the grade. Run speed-1 timed release 1.2.1's layouts, rebuilt from
 its tag, at 900 MHz before any implementation run (design review, case I4).

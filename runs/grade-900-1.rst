@@ -73,7 +73,21 @@ are given where a sign-off run read the same layout.
        for the difference of reference pins; sign-off's constraints keep 0
      - as 2
      - +83.3, +52.8, +8.1 ps (720 cells added by the stage)
+     - sign-off: top at 800 MHz OPEN on ``levels`` alone (+140.5 and
+       +4.1 ps, 153.2 mW), top at 900 MHz PARTIAL with every check run
+       passing (+63.4 and +4.1 ps, 172.3 mW), figures recorded (run
+       record-1.3). But ``make check-tile-budgets`` failed: the top's paths
+       into ``ctx_init_data`` (from the context-init unit, to all eight
+       tiles) now took up to 755 ps outside the tile, and those into
+       ``scan_in`` (the top's chains) 715 ps, against 625 and 556 ps; on
+       iteration 1 they had taken 298 and 264 ps.
+   * - 6
+     - ``ctx_init_*`` and ``scan_in`` join the spine-wide inputs (780 ps),
+       and the other inputs get 600 ps at 900 MHz (``ctl_start`` took
+       553 ps)
      - see the release run
+     - see the release run
+     - 
 
 A first attempt at the slew fix, a ``repair_design`` with the same margin
 inside the post-route ECO stage, was run on a copy of iteration 2's routed

@@ -57,15 +57,15 @@ def input_share(check, insertion):
     return pin["arrival"] - (clock_pin + insertion), check["startpoint"], pin["pin"]
 
 
-STREAM_INPUTS = re.compile(r"^(syn_valid|syn_data|rst_n)(\[\d+\])?$")
-STREAM_OUTPUTS = re.compile(r"^(syn_ready|sub_\w+)(\[\d+\])?$")
+SPINE_INPUTS = re.compile(r"^(syn_valid|syn_data|rst_n|ctx_init_\w+|scan_in)(\[\d+\])?$")
+SPINE_OUTPUTS = re.compile(r"^(syn_ready|sub_\w+)(\[\d+\])?$")
 
 
 def budgets(path):
     found = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^set (PORT_IN_PS|PORT_OUT_PS|STREAM_IN_PS|STREAM_OUT_PS) (\d+(\.\d+)?)$", line.strip())
+            match = re.match(r"^set (PORT_IN_PS|PORT_OUT_PS|SPINE_IN_PS|SPINE_OUT_PS) (\d+(\.\d+)?)$", line.strip())
             if match:
                 found[match.group(1)] = float(match.group(2)) * 1e-12
     if len(found) != 4:
@@ -102,14 +102,14 @@ def main():
     groups = {}
     for share, start, end in outs:
         port = start.split("/")[-1]
-        key = "STREAM_OUT_PS" if STREAM_OUTPUTS.match(port) else "PORT_OUT_PS"
+        key = "SPINE_OUT_PS" if SPINE_OUTPUTS.match(port) else "PORT_OUT_PS"
         groups.setdefault(key, []).append((share, start, end))
     for share, start, end in ins:
         port = end.split("/")[-1]
-        key = "STREAM_IN_PS" if STREAM_INPUTS.match(port) else "PORT_IN_PS"
+        key = "SPINE_IN_PS" if SPINE_INPUTS.match(port) else "PORT_IN_PS"
         groups.setdefault(key, []).append((share, start, end))
     failed = False
-    for key in ("STREAM_IN_PS", "PORT_IN_PS", "STREAM_OUT_PS", "PORT_OUT_PS"):
+    for key in ("SPINE_IN_PS", "PORT_IN_PS", "SPINE_OUT_PS", "PORT_OUT_PS"):
         if key not in groups:
             sys.exit(f"tile budgets: no path of group {key}")
         worst = max(groups[key], key=lambda item: item[0])

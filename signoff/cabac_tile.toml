@@ -10,12 +10,12 @@ gds = "build/cabac_tile/final/cabac_tile.gds"
 
 # Modes
 # The functional mode's source takes the grade's period and port budgets as variables: 800 MHz, with half
-# the cycle outside each port but the stream ports, which keep the shares that the top's paths take (the
-# same layout serves both grades, so the same picoseconds)
+# the cycle outside each port but the stream and context-init ports, which keep the shares that the top's
+# paths take (the same layout serves both grades, so the same picoseconds)
 [[mode]]
 name = "func"
 sdc = ["constraints/cabac_tile.func.sdc"]
-vars = { PERIOD_PS = "1250", PORT_IN_PS = "625", PORT_OUT_PS = "625", STREAM_IN_PS = "780", STREAM_OUT_PS = "850" }
+vars = { PERIOD_PS = "1250", PORT_IN_PS = "625", PORT_OUT_PS = "625", SPINE_IN_PS = "780", SPINE_OUT_PS = "850" }
 
 [[mode]]
 name = "scan_shift"
@@ -48,8 +48,8 @@ names = ["scan_mode"]
 reason = "the reset bypass for scan mode sits in the top's synchronizer; the tile port has no load"
 
 # Port budgets: every tile port is registered at its edge and given half a cycle outside, because the top
-# registers the other end beside the tile; the stream ports' other ends fan out across the spine or come from
-# it, and keep the shares that the top's paths take at 900 MHz (the specification's tile port budgets)
+# registers the other end beside the tile; the stream, context-init and scan-in ports' other ends reach
+# across the spine, and keep the shares that the top's paths take (the specification's tile port budgets)
 [[timing.port]]
 name = "syn_valid"
 modes = ["func"]
@@ -62,6 +62,16 @@ input_ns = [0.0, 0.780]
 
 [[timing.port]]
 name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "ctx_init_*"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.780]
 

@@ -15,7 +15,7 @@ gds = "build/cabac_tile/final/cabac_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cabac_tile.func.sdc"]
-vars = { PERIOD_PS = "1111", PORT_IN_PS = "556", PORT_OUT_PS = "556", STREAM_IN_PS = "780", STREAM_OUT_PS = "850" }
+vars = { PERIOD_PS = "1111", PORT_IN_PS = "600", PORT_OUT_PS = "556", SPINE_IN_PS = "780", SPINE_OUT_PS = "850" }
 
 [[mode]]
 name = "scan_shift"
@@ -47,10 +47,12 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the reset bypass for scan mode sits in the top's synchronizer; the tile port has no load"
 
-# Port budgets, derived from the top's paths into and out of the tiles at 900 MHz (the specification's tile
-# port budgets): the stream ports' other ends fan out across the spine or come from it, and the top takes up
-# to 823 ps outside syn_ready and 752 ps outside syn_data; the other ports' top paths take at most 494 ps, so
-# they keep half the cycle
+# Port budgets, derived from the top's paths into and out of the tiles (the specification's tile port
+# budgets). The stream ports' other ends fan out across the spine or come from it, the context-init ports come
+# from one unit for all eight tiles, and scan_in from chains stitched by place: the top takes up to 823 ps
+# outside syn_ready and 760 ps outside syn_data, so they get 850 and 780 ps. Of the other ports, the inputs'
+# top paths take up to 553 ps (ctl_start) and get 600 ps, and the outputs' up to 515 ps and keep half the
+# cycle.
 [[timing.port]]
 name = "syn_valid"
 modes = ["func"]
@@ -63,6 +65,16 @@ input_ns = [0.0, 0.780]
 
 [[timing.port]]
 name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "ctx_init_*"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.780]
 
@@ -80,7 +92,7 @@ output_ns = [0.0, 0.850]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.556]
+input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.556]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
