@@ -654,10 +654,10 @@ check-tile-budgets: $(TOP_WORK)/final_timing.log $(SRAM_LIBS)
 	$(call tile-budgets,gisors_cabac,cabac_tile,$(TOP_WORK)/tile_budgets/func_ss_800)
 	$(call tile-budgets,gisors_cabac_900,cabac_tile_900,$(TOP_WORK)/tile_budgets/func_ss_900)
 
-# The same check must fail on a tile SDC whose stream output budget is half the cycle
+# The same check must fail on a tile SDC whose spine-wide output budget is half the cycle
 check-tile-budgets-plant: $(TOP_WORK)/final_timing.log
 	mkdir -p build/budgets_plant
-	sed 's/^set STREAM_OUT_PS .*/set STREAM_OUT_PS 556/' build/constraints/cabac_tile_900/cabac_tile.func.sdc \
+	sed 's/^set SPINE_OUT_PS .*/set SPINE_OUT_PS 556/' build/constraints/cabac_tile_900/cabac_tile.func.sdc \
 	  > build/budgets_plant/cabac_tile.func.sdc
 	! python3 scripts/tile_budgets.py $(TOP_WORK)/tile_budgets/func_ss_900.out.json \
 	  $(TOP_WORK)/tile_budgets/func_ss_900.in.json --tile-sdc build/budgets_plant/cabac_tile.func.sdc \
