@@ -761,7 +761,7 @@ plants: flat-timing-plant check-targets-final-plant upf-plant handoff-plants che
 # Stage checks and continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-tile-flow ci-equivalence ci-header \
+.PHONY: check-stage-tile check-stage-plant ci ci-model ci-unit ci-function ci-function-800 ci-function-900 ci-tile-flow ci-equivalence ci-header \
   ci-early ci-early-tile ci-early-top ci-targets ci-coverage ci-coverage-top ci-coverage-tile
 
 # The placed tile in both modes: names that match nothing, untimed endpoints, macro placement, supply pins
@@ -811,14 +811,22 @@ ci-unit:
 
 # The locked testbench on the locked design files, under both grades' configurations, which name the same
 # design files: one step for each grade
+# (explicit targets: a pattern rule without a slash also matched the steps' build/steps/ci/*.pass files)
 ci-function: ci-function-800 ci-function-900
 
-ci-function-%:
-	failed=""; for config in $(if $(filter 800,$*),gisors_cabac cabac_tile,gisors_cabac_900 cabac_tile_900); do \
+define ci-function-grade
+	failed=""; for config in $1; do \
 	  $(SIGNOFF) signoff/$$config.toml --only lock,design,bench --out build/signoff/function_$$config || \
 	    failed="$$failed $$config"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci-function-$* failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi
+endef
+
+ci-function-800:
+	$(call ci-function-grade,gisors_cabac cabac_tile)
+
+ci-function-900:
+	$(call ci-function-grade,gisors_cabac_900 cabac_tile_900)
 
 ci-tile-flow: place-tile check-stage-tile check-stage-plant
 

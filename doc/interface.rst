@@ -412,7 +412,7 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4342_0001; 0x4342_0002 in the metal revision
+     - 0x4342_0002 from release 1.2.1 on; 0x4342_0001 in releases up to 1.2
    * - 0x004
      - ``CTRL``
      - WO
@@ -459,7 +459,7 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
      - header length after emulation prevention, bytes
    * - 0x034
      - ``AXI_ERR``
-     - RO, metal revision only
+     - RO, from release 1.2.1 on
      - bits 1:0 ``bresp`` and bits 7:4 ``bid`` of the write response that
        set ``axi_error``; zero while ``axi_error`` is clear
    * - 0x100 + 4i
@@ -484,8 +484,8 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
      - RO
      - substream length after emulation prevention from the last slice
 
-The metal revision (release 1.2.1) adds ``AXI_ERR`` and changes ``ID``;
-release 1.2 reads zero at 0x034. ``AXI_ERR`` keeps the write response that
+The metal revision (release 1.2.1) added ``AXI_ERR`` and changed ``ID``, and
+release 1.3 has both in its RTL; release 1.2 reads zero at 0x034. ``AXI_ERR`` keeps the write response that
 set the ``axi_error`` event from clear: its ``bresp`` (``SLVERR``, ``DECERR``
 or ``EXOKAY``, since any code but ``OKAY`` sets the event) in bits 1:0 and its
 ``bid`` in bits 7:4, the other bits zero. While the event stays set, a later

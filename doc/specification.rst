@@ -744,13 +744,13 @@ not depend on the grade.
    * - ports
      - 800 MHz
      - 900 MHz
-     - the top's largest share
+     - the top's largest share on release 1.3's layouts
      - reason
    * - ``syn_valid``, ``syn_data``, ``rst_n``, ``ctx_init_*``, ``scan_in``
        (``SPINE_IN_PS``)
      - 780
      - 780
-     - @SPINE_IN@
+     - 845.0 (``rst_n``), 782.1 (``syn_data``), 781.0 (``ctx_init_data``), 715.0 (``scan_in``)
      - they come from across the spine: the spine's slice registers, the
        power controller, the context-init unit that serves all eight tiles,
        and the top's chains, stitched by place
@@ -758,19 +758,19 @@ not depend on the grade.
        (``SPINE_OUT_PS``)
      - 850
      - 850
-     - @SPINE_OUT@
+     - 823.5 (``syn_ready``)
      - ``syn_ready`` enables the 40-odd registers of its stream's slice, and
        the substream outputs go to the merger's capture
    * - other inputs: ``sub_ready``, ``ctl_start`` (``PORT_IN_PS``)
      - 625
      - 600
-     - @PORT_IN@
+     - 714.7 (``ctl_start``), 489.0 (``sub_ready``)
      - the top registers the other end near the tile; at 900 MHz the largest
        share (``ctl_start``) left too little of half the cycle
    * - other outputs: ``ctl_*``, ``scan_out`` (``PORT_OUT_PS``)
      - 625
      - 556
-     - @PORT_OUT@
+     - 588.2 (``ctl_length``)
      - the top registers the other end beside the tile: half the cycle
 
 The shares are counted from the tile's mean register clock arrival, as the
@@ -785,6 +785,19 @@ on the first 900 MHz layout, where ``ctx_init_*`` and ``scan_in`` took at most
 298 and 264 ps; on a later layout they took 755 and 715 ps, so they joined the
 spine group. The same layout serves both grades, so the spine budgets are the
 same picoseconds at 800 MHz.
+
+The budgets do not yet hold on release 1.3's layouts: the top's paths into
+``rst_n``, ``syn_data``, ``ctx_init_data`` and ``ctl_start`` and out of
+``ctl_length`` take up to 65 ps more than their group's budget (the table), so
+``make check-tile-budgets`` fails, an open item. Timing itself is met at both
+levels and flat at both grades, because the tile's side of these ports is a
+short path to or from an edge register. The cause is that the budgets bind
+only the tile: the top is timed whole on the tile's views, so its placement
+puts the registers of single-fanout controls (``tile_rst_n``,
+``tile_ctl_start``) wherever its own paths allow, and the shares moved by up to
+480 ps between layouts. The fix is to bind the top too, with its side of each
+tile port constrained to the budget in its flow's constraints, and then derive
+the budgets once more.
 
 Sizing the grade. Run speed-1 timed release 1.2.1's layouts, rebuilt from
 its tag, at 900 MHz before any implementation run (design review, case I4).

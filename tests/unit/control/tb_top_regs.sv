@@ -51,6 +51,7 @@ module tb_top_regs;
   logic [9:0]             hdr_length = '0;
   logic [TILES-1:0][LENGTH_BITS-1:0] sub_length = '0;
   logic [7:0]             event_pulse = '0;
+  logic [5:0]             axi_info = '0;
 
   int passed = 0;
   int failed = 0;
@@ -88,7 +89,8 @@ module tb_top_regs;
     .busy(busy), .north_on(north_on), .north_pending(north_pending), .axi_idle(axi_idle),
     .tile_busy(tile_busy), .hdr_length(hdr_length), .sub_length(sub_length),
     .slice_done(event_pulse[0]), .start_refused(event_pulse[1]), .overflow(event_pulse[2]),
-    .length_mismatch(event_pulse[3]), .axi_error(event_pulse[4]), .tile_error(event_pulse[6]),
+    .length_mismatch(event_pulse[3]), .axi_error(event_pulse[4]), .axi_error_info(axi_info),
+    .tile_error(event_pulse[6]),
     .power_done(event_pulse[7])
   );
 
@@ -194,7 +196,7 @@ module tb_top_regs;
     core_cycles(10);
 
     // Identity and reset values
-    read_expect(12'h000, 32'h4342_0001);
+    read_expect(12'h000, 32'h4342_0002);
     read_expect(12'h008, 32'h0);
     read_expect(12'h020, 32'h0);
     read_expect(12'h004, 32'h0);
@@ -349,9 +351,30 @@ module tb_top_regs;
     check(cfg_irq == 1'b1, "enabling a pending event raises the interrupt");
     write_expect(12'h010, 32'hFF, 2'b00);
 
+    // AXI_ERR: {bid, bresp} of the response that set axi_error, bits 7:4 and 1:0, held while the event
+    // stays set, zero once it is cleared
+    read_expect(12'h034, 32'h0);
+    axi_info = 6'b1011_10;
+    pulse_event(4);
+    axi_info = 6'b0101_01;
+    core_cycles(2);
+    read_expect(12'h034, 32'hB2);
+    pulse_event(4);
+    core_cycles(2);
+    read_expect(12'h034, 32'hB2);
+    write_expect(12'h010, 32'h10, 2'b00);
+    core_cycles(4);
+    read_expect(12'h034, 32'h0);
+    pulse_event(4);
+    core_cycles(2);
+    read_expect(12'h034, 32'h51);
+    write_expect(12'h010, 32'h10, 2'b00);
+    core_cycles(4);
+    read_expect(12'h034, 32'h0);
+    axi_info = '0;
+
     // Unlisted addresses
     read_expect(12'h018, 32'h0);
-    read_expect(12'h034, 32'h0);
     read_expect(12'h280, 32'h0);
     read_expect(12'hFFC, 32'h0);
     write_expect(12'h018, 32'hFFFF_FFFF, 2'b00);
@@ -426,7 +449,7 @@ module tb_top_regs;
       end
     join
     read_expect(12'h020, 32'h0);
-    read_expect(12'h000, 32'h4342_0001);
+    read_expect(12'h000, 32'h4342_0002);
 
     $display("tb_top_regs: %0d passed, %0d failed", passed, failed);
     $finish;
