@@ -131,3 +131,5 @@ speed-1,2026-12-22,d347961,both,timing at 900 MHz,-61.8,,6.0,,,,,release 1.2.1's
 grade-900-1,2026-12-22,43c081b,both,layout iterations,52.8,,8.1,0,,,,five iterations of the 900 MHz layouts (outline and pins of 1.2; placement repair; slew margin; scan_mode freed; ECO input hold pad); last: tile +23.3 and top +52.8 ps routed on the flow's extraction
 record-1.3,2026-12-22,43c081b,both,signoff --record,28.7,,4.1,0,0,,,sign-off of 43c081b's layouts with --record in the working build: cabac_tile OPEN (mutants) +130.3/+5.5 ps; cabac_tile_900 PARTIAL +28.7/+5.5 ps 19.21 mW; gisors_cabac OPEN (levels) +140.5/+4.1 ps 153.2 mW; north-off runs' power and drop
 record-1.3b,2026-12-22,9be2f04,both,signoff --record,29.8,,5.8,0,0,,212599,sign-off of 9be2f04's layouts with --record in the working build (figures in runs/signoff.csv of cc8866b): cabac_tile OPEN (mutants) +161.5/+7.3 ps 17.12 mW; gisors_cabac OPEN (levels) +99.8/+5.8 ps 153.6 mW; cabac_tile_900 PARTIAL +47.5/+7.3 ps 19.25 mW; gisors_cabac_900 PARTIAL +29.8/+5.8 ps 172.7 mW; drop at most 1.94% (900 VSS)
+ci-13,2026-12-22,cc8866b,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME beside make-signoff-12: 9 of 12 in 11:53; ci-unit failed (the register test expected release 1.2's ID) and ci-function-800 and -900 failed (a pattern rule matched the step files)
+ci-14,2026-12-22,3a63c3d,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME beside make-signoff-12: 12 of 12 in 13:01
