@@ -22,56 +22,115 @@ from our flat timing over both levels.
      - 1.1 and 1.1.1
      - 1.2
      - 1.2.1 (ECO)
+     - 1.3 at 800 MHz
+     - 1.3 at 900 MHz
    * - run
      - make-signoff-3
      - make-signoff-6, make-signoff-7
      - make-signoff-9
      - make-signoff-10, eco-1.2.1
+     - record-1.3b
+     - record-1.3b
    * - tile setup and hold
      - +35.0 and +8.4 ps
      - +52.8 and +4.7 ps
      - +113.8 and +7.3 ps
      - the tile of 1.2
+     - +161.5 and +7.3 ps
+     - +47.5 and +7.3 ps
    * - top setup and hold
      - +60.3 and +8.1 ps
      - +46.3 and +5.5 ps
      - +67.3 and +6.6 ps
      - +65.9 and +6.0 ps
+     - +99.8 and +5.8 ps
+     - +29.8 and +5.8 ps
    * - flat setup and hold
      - +24.5 and +8.0 ps
      - +8.1 and +5.5 ps
      - +66.0 and +5.4 ps
      - +66.4 and +5.4 ps
+     - not yet read
+     - not yet read
    * - hold-repair cells, tile and top
      - 3,000 and 5,697
      - 208 and 1,070
      - 212 and 961
      - as 1.2
+     - 257 and 546 (post-route ECO)
+     - the same
    * - cells as placed, both levels
      - 232,156
      - 205,245
      - 208,257
      - as 1.2
+     - 212,599
+     - the same
    * - spare cells, tile and top
      - none
      - none
      - 207 and 644
      - 83 of the top's used
+     - 207 and 644, fixed
+     - the same
    * - tile drop, VDD and VSS (share 0.3%)
      - not kept
      - 0.26% and 0.27%
      - 0.198% and 0.195%
      - the tile of 1.2
+     - 0.147% and 0.123%
+     - 0.165% and 0.139%
    * - top drop, worst rail (share 2.1%)
      - not kept
      - VSS 1.72%
      - VSS 1.73%
      - VSS 1.73%
+     - VSS 1.73%
+     - VSS 1.94%
    * - power at the workload, block
      - 154.1 mW
      - 153.6 mW
      - 153.9 mW
      - 153.9 mW
+     - 153.6 mW
+     - 172.7 mW
+
+Release 1.3
+-----------
+
+Release 1.3 takes Gisors-CABAC to a second speed grade, core_clk at 900 MHz
+(1111 ps) at the same corner, with the same function, outline, top pins and
+bump map as release 1.2, and folds release 1.2.1's metal revision into the
+RTL and testbench. One layout at each level serves both grades: it is made
+with the 900 MHz SDCs, judged whole by the 800 MHz configurations and for
+timing, power and drop by the 900 MHz ones (``cabac_tile_900``,
+``gisors_cabac_900``, ``gisors_cabac_900_north_off``).
+
+- Run speed-1 sized the grade on release 1.2.1's layouts, rebuilt from its
+  tag: every failing path (tile -25.2 ps, top -61.8 ps) was limited by cell
+  delay in logic shaped for 1.25 ns, so the flow alone was planned to close
+  it, and did; no RTL change was made.
+- One SDC source per mode gives both grades' SDCs, with the period and the
+  port budgets as parameters that each configuration sets. The tile's port
+  budgets are derived from the top's paths: the ports whose other end reaches
+  across the spine (streams, context init, scan in) get 780 ps (inputs) and
+  850 ps (outputs) outside the tile at both grades, the others about half the
+  cycle.
+- The tile's outline is fixed at release 1.2's, and the top's signal pins are
+  placed from the committed table of release 1.2's pins and bumps, which
+  ``make check-pins`` holds the layout to.
+- The spares are fixed after the first detailed placement, and every later
+  stage shows their places and connections unchanged.
+- Setup is repaired on the placed top, slew with a 10% margin before routing,
+  and the post-route ECO stage pads the input ports for the difference
+  between its reference pin and sign-off's (run record grade-900-1).
+- ``eco/`` and the revision's configurations left the tree: releases 1.2 and
+  1.2.1 build from their tags, with make-signoff-10 and make-signoff-11 as
+  their records. The metal-only ECO's make targets stay as the method.
+
+The figures come from the working build's sign-off of commit cc8866b's
+layouts (run record-1.3b). A fresh clone of cc8866b is running ``make
+signoff`` (make-signoff-12); release 1.3 is tagged once its record is read.
 
 Release 1.2.1
 -------------
