@@ -585,7 +585,9 @@ check-block-power-plant:
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  print(re.sub(r"= ([\d.]+)", lambda m: "= %.2f" % (float(m.group(1)) + 0.1), text), end="")' \
 	  signoff/gisors_cabac_900.power.toml > build/power_plant/power.toml
-	! python3 scripts/block_power.py check build/signoff/cabac_tile_900 build/power_plant/power.toml
+	! python3 scripts/block_power.py check build/signoff/cabac_tile_900 build/power_plant/power.toml \
+	  > build/power_plant/check.txt 2>&1
+	grep -q 'block power: FAIL' build/power_plant/check.txt
 
 signoff-top-900: finish-top $(TOP_WORK)/bump_map.csv
 	$(SIGNOFF) signoff/gisors_cabac_900.toml --only timing,power,ir --out build/signoff/gisors_cabac_900
@@ -635,7 +637,9 @@ check-placed: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 check-placed-plant: $(TILE_WORK)/place_timing.log
 	mkdir -p build/placed_plant
 	sed -E 's/^slow setup wns .*/slow setup wns -116.0/' $(TILE_WORK)/place_timing.log > build/placed_plant/place_timing.log
-	! python3 scripts/placed_timing.py --period-ps $(IMPL_PERIOD_PS) plant=build/placed_plant/place_timing.log
+	! python3 scripts/placed_timing.py --period-ps $(IMPL_PERIOD_PS) plant=build/placed_plant/place_timing.log \
+	  > build/placed_plant/check.txt 2>&1
+	grep -q 'placed timing: FAIL at plant' build/placed_plant/check.txt
 
 # The tile's port budgets against the top's paths into and out of the tiles, at SS in func: the share of the
 # cycle that each path takes outside the tile must lie within its group's budget in the grade's tile SDC
@@ -649,9 +653,18 @@ define tile-budgets
 	  --tile-run build/signoff/$2
 endef
 
-.PHONY: check-tile-budgets check-tile-budgets-plant
+.PHONY: check-tile-budgets check-tile-budgets-plant tile-budgets-800 tile-budgets-900
+# Both grades are checked whatever the first finds, so that the plant below has the 900 MHz paths
 check-tile-budgets: $(TOP_WORK)/final_timing.log $(SRAM_LIBS)
+	status=0; \
+	$(MAKE) --no-print-directory tile-budgets-800 || status=1; \
+	$(MAKE) --no-print-directory tile-budgets-900 || status=1; \
+	exit $$status
+
+tile-budgets-800:
 	$(call tile-budgets,gisors_cabac,cabac_tile,$(TOP_WORK)/tile_budgets/func_ss_800)
+
+tile-budgets-900:
 	$(call tile-budgets,gisors_cabac_900,cabac_tile_900,$(TOP_WORK)/tile_budgets/func_ss_900)
 
 # The same check must fail on a tile SDC whose spine-wide output budget is half the cycle
@@ -661,7 +674,8 @@ check-tile-budgets-plant: $(TOP_WORK)/final_timing.log
 	  > build/budgets_plant/cabac_tile.func.sdc
 	! python3 scripts/tile_budgets.py $(TOP_WORK)/tile_budgets/func_ss_900.out.json \
 	  $(TOP_WORK)/tile_budgets/func_ss_900.in.json --tile-sdc build/budgets_plant/cabac_tile.func.sdc \
-	  --tile-run build/signoff/cabac_tile_900
+	  --tile-run build/signoff/cabac_tile_900 > build/budgets_plant/check.txt 2>&1
+	grep -q 'SPINE_OUT_PS: .* [1-9][0-9]* above 556 ps' build/budgets_plant/check.txt
 
 # The top's pins and bumps are release 1.2's: the table that scripts/pin_table.py made from release 1.2's
 # hand-off LEF and bump map, against this layout's
@@ -677,7 +691,9 @@ check-pins-plant: $(TOP_WORK)/abstract/gisors_cabac.lef $(TOP_WORK)/bump_map.csv
 	  moved = re.sub(r"(RECT\s+\S+ )(\S+)( \S+ )(\S+) ;", lambda m: "%s%.3f%s%.3f ;" % (m.group(1), \
 	    float(m.group(2)) + 0.096, m.group(3), float(m.group(4)) + 0.096), text, count=1); \
 	  assert moved != text; open(sys.argv[2], "w").write(moved)' $(TOP_WORK)/abstract/gisors_cabac.lef build/pins_plant/moved.lef
-	! python3 scripts/pin_table.py check build/pins_plant/moved.lef $(TOP_WORK)/bump_map.csv --table $(PIN_TABLE)
+	! python3 scripts/pin_table.py check build/pins_plant/moved.lef $(TOP_WORK)/bump_map.csv --table $(PIN_TABLE) \
+	  > build/pins_plant/check.txt 2>&1
+	grep -q 'pin table: FAIL, 1 rows' build/pins_plant/check.txt
 
 # Spare cells fixed after the first detailed placement: every later stage's report (clock tree, global
 # route, and the final one after the post-route ECO) gives the places and connections of the placed stage
@@ -690,9 +706,13 @@ check-spares: $(TILE_WORK)/final_timing.log $(TOP_WORK)/final_timing.log
 check-spares-plant: $(TILE_WORK)/final_timing.log
 	rm -rf build/spares_plant && mkdir -p build/spares_plant
 	sed -E 's/(places )[0-9a-f]{8}/\100000000/' $(TILE_WORK)/final_timing.log > build/spares_plant/moved.log
-	! python3 scripts/spare_stages.py $(TILE_WORK)/place_timing.log build/spares_plant/moved.log
+	! python3 scripts/spare_stages.py $(TILE_WORK)/place_timing.log build/spares_plant/moved.log \
+	  > build/spares_plant/moved.txt 2>&1
+	grep -q 'places 00000000 against' build/spares_plant/moved.txt
 	sed -E 's/ ([0-9]+) fixed,/ 0 fixed,/' $(TILE_WORK)/place_timing.log > build/spares_plant/loose.log
-	! python3 scripts/spare_stages.py build/spares_plant/loose.log $(TILE_WORK)/final_timing.log
+	! python3 scripts/spare_stages.py build/spares_plant/loose.log $(TILE_WORK)/final_timing.log \
+	  > build/spares_plant/loose.txt 2>&1
+	grep -q 'spares not fixed' build/spares_plant/loose.txt
 
 # The same check must fail on a tile without parasitics and on a shift clock that no path meets
 flat-timing-plant: $(SRAM_LIBS)
