@@ -29,8 +29,8 @@ from our flat timing over both levels.
      - make-signoff-6, make-signoff-7
      - make-signoff-9
      - make-signoff-10, eco-1.2.1
-     - record-1.3b
-     - record-1.3b
+     - make-signoff-12
+     - make-signoff-12
    * - tile setup and hold
      - +35.0 and +8.4 ps
      - +52.8 and +4.7 ps
@@ -50,8 +50,8 @@ from our flat timing over both levels.
      - +8.1 and +5.5 ps
      - +66.0 and +5.4 ps
      - +66.4 and +5.4 ps
-     - not yet read
-     - not yet read
+     - +96.8 and +5.9 ps
+     - +26.8 and +5.9 ps
    * - hold-repair cells, tile and top
      - 3,000 and 5,697
      - 208 and 1,070
@@ -128,9 +128,18 @@ timing, power and drop by the 900 MHz ones (``cabac_tile_900``,
   1.2.1 build from their tags, with make-signoff-10 and make-signoff-11 as
   their records. The metal-only ECO's make targets stay as the method.
 
-The figures come from the working build's sign-off of commit cc8866b's
-layouts (run record-1.3b). A fresh clone of cc8866b is running ``make
-signoff`` (make-signoff-12); release 1.3 is tagged once its record is read.
+Release 1.3 is commit cc8866b, tagged ``v1.3``. A fresh clone of it ran
+``make signoff`` at twelve sign-off cores in 80 minutes (make-signoff-12): 23
+of 24 steps passed, with layouts equal byte for byte to those that the working
+build judged and recorded (record-1.3b). The tile's 800 MHz run ends OPEN on
+its mutant score alone, the top's on ``levels`` alone, and the three 900 MHz
+runs PARTIAL with every check they ran passing. Our check of the tile's port
+budgets against the top's paths failed: the top takes up to 65 ps more than
+the budgets outside ``rst_n``, ``syn_data``, ``ctx_init_data``, ``ctl_start``
+and ``ctl_length``, since the budgets bind the tile but not the top's
+placement. Timing is met at both levels and flat at both grades. CI passes on
+3a63c3d (ci-14); on cc8866b it failed on a unit test and a rule that later
+commits mend (ci-13).
 
 Release 1.2.1
 -------------
