@@ -134,3 +134,4 @@ record-1.3b,2026-12-22,9be2f04,both,signoff --record,29.8,,5.8,0,0,,212599,sign-
 ci-13,2026-12-22,cc8866b,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME beside make-signoff-12: 9 of 12 in 11:53; ci-unit failed (the register test expected release 1.2's ID) and ci-function-800 and -900 failed (a pattern rule matched the step files)
 ci-14,2026-12-22,3a63c3d,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME beside make-signoff-12: 12 of 12 in 13:01
 make-signoff-12,2026-12-22,cc8866b,both,make signoff,29.8,,5.8,0,0,,212599,release 1.3 (tag v1.3): make signoff in a fresh clone with an empty HOME at twelve sign-off cores: 23 of 24 steps in 80 min; check-tile-budgets failed (listed); 800 MHz tile OPEN on mutants and top OPEN on levels; 900 MHz runs PARTIAL with every check run passing; DEFs equal record-1.3b's
+ci-15,2026-12-22,63822ad,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME: 12 of 12 in 11:13
