@@ -35,6 +35,10 @@ SIM_LIBRARY = -v
 SIM_NO_TIMING = +nospecify
 export SIM_FILES SIM_TOP SIM_LIBRARY SIM_NO_TIMING
 
+# The simulator's option for a module whose registers start from random two-state values (a seed of its
+# own) in place of X: $(call SIM_RANDOM_STATE,SEED,MODULE)
+SIM_RANDOM_STATE = --two-state=random:$1 --two-state-module $2
+
 # Proofs of the tile's surviving mutants: sequential equivalence from reset, and from zeros by the open tools
 MUTANT_PROOF = FLOW_HOME=$(FLOW_HOME) python3 $(TOOLS_DIR)/mutant_proof.py --threads $(EQUIV_THREADS)
 
