@@ -1,7 +1,11 @@
 // Divide-by-two register clock and the stretched register port reset.
 // The phase register toggles every core cycle and enables the clock gate, so
 // cfg_clk rises at the end of each cycle in which cfg_phase is high. A register
-// port reset is held until two cfg_clk edges have sampled it.
+// port reset is held until two cfg_clk edges have sampled it. While the core
+// reset holds the phase register low, the gate passes core_clk: those edges end
+// cycles with cfg_phase low, so outside logic takes none of them as a cfg_clk
+// edge, and the register port uses them only to act on its own reset and to
+// follow the cleared events on cfg_irq (top_regs).
 module cabac_cfg_clock (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -24,10 +28,15 @@ module cabac_cfg_clock (
     end
   end
 
-  // This gate must not be forced on by reset, or cfg_clk would run at core rate
+  // Outside a core reset the gate must follow the phase register alone, or
+  // cfg_clk would run at core rate
+  logic gate_enable;
+
+  assign gate_enable = cfg_phase | ~core_rst_n;
+
   cabac_clock_gate u_cfg_gate (
     .clk(core_clk),
-    .enable(cfg_phase),
+    .enable(gate_enable),
     .test_enable(scan_en),
     .gated_clk(cfg_clk)
   );

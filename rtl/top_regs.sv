@@ -3,6 +3,9 @@
 // registers; the core side acts on it in the first core cycle of a cfg cycle
 // and returns the response for the next cfg_clk edge. Because cfg_clk edges
 // coincide with every second core_clk edge, the crossing is synchronous.
+// In a core reset cfg_clk also rises at the end of cycles with cfg_phase low
+// (cabac_cfg_clock): on those edges the handshake and read data hold, the cfg
+// reset acts, and cfg_irq follows the cleared events.
 module top_regs
   import cabac_pkg::*;
 (
@@ -150,7 +153,7 @@ module top_regs
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
       cmd_valid <= 1'b0;
-    end else begin
+    end else if (cfg_phase) begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
@@ -181,8 +184,7 @@ module top_regs
       s_axil_bresp <= RESP_OKAY;
       s_axil_rresp <= RESP_OKAY;
       s_axil_rdata <= '0;
-      cfg_irq <= 1'b0;
-    end else begin
+    end else if (cfg_phase) begin
       if (aw_fire) begin
         aw_addr <= s_axil_awaddr;
       end
@@ -209,6 +211,14 @@ module top_regs
         s_axil_rresp <= RESP_OKAY;
         s_axil_rdata <= read_data;
       end
+    end
+  end
+
+  // The interrupt follows the events at every cfg_clk edge, those in a core reset included
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_irq <= 1'b0;
+    end else begin
       cfg_irq <= |(events & irq_enable);
     end
   end

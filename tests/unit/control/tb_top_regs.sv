@@ -73,6 +73,14 @@ module tb_top_regs;
     .cfg_rst_n(cfg_rst_n)
   );
 
+  // The master's clock: the core_clk edges that end a cycle with cfg_phase high, as logic outside the
+  // block finds them (Interface, Clocks and resets)
+  logic master_clk;
+
+  cabac_clock_gate u_master_gate (
+    .clk(core_clk), .enable(cfg_phase), .test_enable(1'b0), .gated_clk(master_clk)
+  );
+
   top_regs dut (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n),
     .cfg_phase(cfg_phase),
@@ -109,12 +117,12 @@ module tb_top_regs;
     end
   endtask
 
-  // AXI4-Lite master; inputs change just after a cfg_clk edge, handshakes are judged at the falling edge
+  // AXI4-Lite master on master_clk; inputs change just after its edge, handshakes are judged at the falling edge
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                             output logic [1:0] resp);
     bit aw_done = 0;
     bit w_done = 0;
-    @(posedge cfg_clk);
+    @(posedge master_clk);
     #0.1;
     awaddr = addr;
     awvalid = 1'b1;
@@ -123,35 +131,35 @@ module tb_top_regs;
     wvalid = 1'b1;
     bready = 1'b1;
     while (!(aw_done && w_done)) begin
-      @(negedge cfg_clk);
+      @(negedge master_clk);
       if (awready && awvalid) aw_done = 1;
       if (wready && wvalid) w_done = 1;
-      @(posedge cfg_clk);
+      @(posedge master_clk);
       #0.1;
       if (aw_done) awvalid = 1'b0;
       if (w_done) wvalid = 1'b0;
     end
-    do @(negedge cfg_clk); while (!bvalid);
+    do @(negedge master_clk); while (!bvalid);
     resp = bresp;
-    @(posedge cfg_clk);
+    @(posedge master_clk);
     #0.1;
     bready = 1'b0;
   endtask
 
   task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
-    @(posedge cfg_clk);
+    @(posedge master_clk);
     #0.1;
     araddr = addr;
     arvalid = 1'b1;
     rready = 1'b1;
-    do @(negedge cfg_clk); while (!arready);
-    @(posedge cfg_clk);
+    do @(negedge master_clk); while (!arready);
+    @(posedge master_clk);
     #0.1;
     arvalid = 1'b0;
-    do @(negedge cfg_clk); while (!rvalid);
+    do @(negedge master_clk); while (!rvalid);
     data = rdata;
     resp = rresp;
-    @(posedge cfg_clk);
+    @(posedge master_clk);
     #0.1;
     rready = 1'b0;
   endtask
@@ -183,6 +191,72 @@ module tb_top_regs;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Register port reset as the master samples it: from the time the test arms the watch (the master
+  // is out of reset) until the port leaves its reset, every master_clk edge must show the five ready
+  // and valid outputs low. Values read at the edge are those of the cycle that it ends.
+  bit reset_watch = 0;
+  int watched_edges = 0;
+
+  always @(posedge master_clk) begin
+    if (reset_watch) begin
+      if (cfg_rst_n !== 1'b1) begin
+        watched_edges++;
+        if ({awready, wready, arready, bvalid, rvalid} !== 5'b0) begin
+          check(1'b0, $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b at a cfg_clk edge while the port is in reset",
+                                awready, wready, arready, bvalid, rvalid));
+        end
+      end else begin
+        reset_watch = 0;
+      end
+    end
+  end
+
+  // Arms the watch and waits for the port to leave its reset
+  task automatic watch_port_reset(input string what);
+    watched_edges = 0;
+    reset_watch = 1;
+    wait (!reset_watch);
+    check(watched_edges > 0, $sformatf("%s: no cfg_clk edge seen in the port's reset", what));
+  endtask
+
+  // Leaves a response waiting: a write with bready low (kind 0) or a read with rready low (kind 1)
+  task automatic leave_pending(input int kind);
+    @(posedge master_clk);
+    #0.1;
+    if (kind == 0) begin
+      awaddr = 12'h014;
+      awvalid = 1'b1;
+      wdata = 32'h05;
+      wstrb = 4'hF;
+      wvalid = 1'b1;
+      bready = 1'b0;
+      do @(negedge master_clk); while (!(awready && wready));
+      @(posedge master_clk);
+      #0.1;
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      do @(negedge master_clk); while (!bvalid);
+    end else begin
+      araddr = 12'h000;
+      arvalid = 1'b1;
+      rready = 1'b0;
+      do @(negedge master_clk); while (!arready);
+      @(posedge master_clk);
+      #0.1;
+      arvalid = 1'b0;
+      do @(negedge master_clk); while (!rvalid);
+    end
+  endtask
+
+  // The master is reset with the port: it drops its valid and ready inputs
+  task automatic master_reset();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
+  endtask
+
   logic [31:0] data;
   logic [1:0]  resp;
   logic [31:0] pattern;
@@ -193,7 +267,8 @@ module tb_top_regs;
     #0.1;
     core_rst_pin = 1'b1;
     cfg_rst_pin = 1'b1;
-    core_cycles(10);
+    watch_port_reset("power-on");
+    core_cycles(4);
 
     // Identity and reset values
     read_expect(12'h000, 32'h4342_0002);
@@ -388,10 +463,10 @@ module tb_top_regs;
     core_cycles(4);
     #0.1;
     cfg_rst_pin = 1'b1;
-    @(posedge cfg_clk iff !cfg_rst_n);
+    @(posedge master_clk iff !cfg_rst_n);
     #0.1;
     check(!awready && !wready && !arready && !bvalid && !rvalid, "cfg reset clears the handshake");
-    @(posedge cfg_clk iff cfg_rst_n);
+    @(posedge master_clk iff cfg_rst_n);
     #0.1;
 
     // An access in the first cycle after the cfg reset
@@ -401,21 +476,21 @@ module tb_top_regs;
     wstrb = 4'hF;
     wvalid = 1'b1;
     bready = 1'b1;
-    do @(negedge cfg_clk); while (!(awready && wready));
-    @(posedge cfg_clk);
+    do @(negedge master_clk); while (!(awready && wready));
+    @(posedge master_clk);
     #0.1;
     awvalid = 1'b0;
     wvalid = 1'b0;
-    do @(negedge cfg_clk); while (!bvalid);
+    do @(negedge master_clk); while (!bvalid);
     check(bresp == 2'b00, "first write after cfg reset");
-    @(posedge cfg_clk);
+    @(posedge master_clk);
     #0.1;
     bready = 1'b0;
     read_expect(12'h014, 32'h81);
     read_expect(12'h020, 32'h00A5_0201);
 
     // A write handed to the core side completes there although a cfg reset drops its response
-    @(posedge cfg_clk);
+    @(posedge master_clk);
     #0.1;
     awaddr = 12'h014;
     awvalid = 1'b1;
@@ -431,7 +506,7 @@ module tb_top_regs;
     core_cycles(4);
     #0.1;
     cfg_rst_pin = 1'b1;
-    @(posedge cfg_clk iff cfg_rst_n);
+    @(posedge master_clk iff cfg_rst_n);
     core_cycles(4);
     check(!bvalid, "response dropped by the cfg reset");
     read_expect(12'h014, 32'h3C);
@@ -440,7 +515,7 @@ module tb_top_regs;
     fork
       read_expect(12'h014, 32'h0);
       begin
-        @(posedge cfg_clk iff arvalid);
+        @(posedge master_clk iff arvalid);
         #0.1;
         core_rst_pin = 1'b0;
         core_cycles(6);
@@ -450,6 +525,90 @@ module tb_top_regs;
     join
     read_expect(12'h020, 32'h0);
     read_expect(12'h000, 32'h4342_0002);
+
+    // Core and cfg resets together while a response waits: from their release until the port leaves
+    // its reset, no cfg_clk edge shows a stale response or a ready
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int length = 4; length <= 10; length += 3) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          leave_pending(kind);
+          core_cycles(delay);
+          #0.1;
+          core_rst_pin = 1'b0;
+          cfg_rst_pin = 1'b0;
+          master_reset();
+          core_cycles(length);
+          #0.1;
+          core_rst_pin = 1'b1;
+          cfg_rst_pin = 1'b1;
+          watch_port_reset($sformatf("resets together, %0d cycles after a %s, %0d cycles long", delay,
+                                     kind ? "read" : "write", length));
+        end
+      end
+    end
+    read_expect(12'h000, 32'h4342_0002);
+
+    // A cfg reset of 4 to 6 cycles inside a longer core reset, with a read response waiting
+    for (int length = 4; length <= 6; length++) begin
+      leave_pending(1);
+      #0.1;
+      core_rst_pin = 1'b0;
+      core_cycles(2);
+      #0.1;
+      cfg_rst_pin = 1'b0;
+      master_reset();
+      core_cycles(length);
+      #0.1;
+      cfg_rst_pin = 1'b1;
+      fork
+        watch_port_reset($sformatf("cfg reset of %0d cycles inside a core reset", length));
+        begin
+          core_cycles(4);
+          #0.1;
+          core_rst_pin = 1'b1;
+        end
+      join
+    end
+    read_expect(12'h000, 32'h4342_0002);
+
+    // A core reset alone keeps a waiting response: the port stalls and resumes where it stopped
+    leave_pending(0);
+    #0.1;
+    core_rst_pin = 1'b0;
+    core_cycles(6);
+    #0.1;
+    core_rst_pin = 1'b1;
+    @(posedge master_clk);
+    check(bvalid === 1'b1, "a write response waits through a core reset");
+    #0.1;
+    bready = 1'b1;
+    @(posedge master_clk);
+    #0.1;
+    bready = 1'b0;
+    core_cycles(2);
+    check(bvalid === 1'b0, "the waiting response is taken once");
+    read_expect(12'h014, 32'h0);
+
+    // cfg_irq after a core reset alone: low at the first cfg_clk edge after it, since the reset cleared
+    // the events and IRQ_ENABLE
+    for (int length = 4; length <= 10; length += 2) begin
+      write_expect(12'h014, 32'hFF, 2'b00);
+      write_expect(12'h02C, 32'd3000, 2'b10);
+      core_cycles(4);
+      check(cfg_irq === 1'b1, "prefix_error raises cfg_irq");
+      @(posedge core_clk);
+      #0.1;
+      core_rst_pin = 1'b0;
+      core_cycles(length);
+      #0.1;
+      core_rst_pin = 1'b1;
+      @(posedge master_clk);
+      check(cfg_irq === 1'b0, $sformatf("cfg_irq %b at the first cfg_clk edge after a core reset of %0d cycles",
+                                        cfg_irq, length));
+      @(posedge master_clk);
+      check(cfg_irq === 1'b0, "cfg_irq low at the second cfg_clk edge after a core reset");
+      read_expect(12'h010, 32'h0);
+    end
 
     $display("tb_top_regs: %0d passed, %0d failed", passed, failed);
     $finish;
