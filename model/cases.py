@@ -157,9 +157,10 @@ def parse_header(data, prefix_bits, mask):
     raw = remove_emulation_prevention(data)
     bits = [(raw[i >> 3] >> (7 - (i & 7))) & 1 for i in range(8 * len(raw))]
     position = prefix_bits
-    if bits[position:position + 11] != ENTRY_OFFSET_LEN_CODE:
-        return None
-    position += 11
+    if bin(mask).count("1") > 1:
+        if bits[position:position + 11] != ENTRY_OFFSET_LEN_CODE:
+            return None
+        position += 11
     offsets = []
     for _ in range(bin(mask).count("1") - 1):
         offsets.append(int("".join(map(str, bits[position:position + 32])), 2))

@@ -30,8 +30,10 @@ ENTRY_OFFSET_LEN_CODE = [0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0]
 
 def header_bits(prefix, prefix_bits, lengths, mask):
     bits = [(prefix[i >> 3] >> (7 - (i & 7))) & 1 for i in range(prefix_bits)]
-    bits += ENTRY_OFFSET_LEN_CODE
     active = [tile for tile in range(8) if (mask >> tile) & 1]
+    # NumEntryPoints is the number of tiles less one; with none, the entry point syntax is absent
+    if len(active) > 1:
+        bits += ENTRY_OFFSET_LEN_CODE
     for tile in active[:-1]:
         offset = lengths[tile] - 1
         bits += [(offset >> (31 - position)) & 1 for position in range(32)]

@@ -1,8 +1,10 @@
 // AXI4 write master. Closed substream bursts wait in a descriptor ring with
-// their beats in an 8-beat FIFO and are issued in order. The header burst takes
+// their beats in a beat FIFO and are issued in order. The header burst takes
 // the next free AW slot and its W beats follow those of bursts already issued.
-// The channel bookkeeping is reset by axi_rst_n alone, so a core reset only
-// flushes queued work, and bursts already issued are completed with no strobes.
+// A core reset flushes queued work, and bursts already issued are completed with
+// no strobes. The AXI4 reset (with the NoC's own) clears the channels and the
+// outstanding count; the bursts issued before it are dropped, their beats taken
+// from the merger and not sent, and the queued work goes on.
 module top_axi_writer
   import cabac_pkg::*;
 (
@@ -75,12 +77,12 @@ module top_axi_writer
   assign m_axi_awprot = 3'b000;
   assign m_axi_bready = 1'b1;
 
-  // Purge after a core reset
+  // Purge after a core reset. Both resets together, as at power-on, leave nothing to purge.
   logic purge;
   logic settled;
 
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!rst_n && !axi_rst_n) begin
       purge <= 1'b0;
     end else if (!rst_n) begin
       purge <= 1'b1;
@@ -89,7 +91,7 @@ module top_axi_writer
     end
   end
 
-  // Beat FIFO
+  // Beat FIFO. It is filled by the merger, so only a core reset empties it.
   logic [127:0] fifo_data [FIFO_DEPTH];
   logic [15:0] fifo_strb [FIFO_DEPTH];
   logic [3:0] fifo_head;
@@ -102,7 +104,7 @@ module top_axi_writer
   assign fifo_count_next = fifo_tail - fifo_head + 4'(beat_push) - 4'(fifo_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !axi_rst_n) begin
+    if (!rst_n) begin
       fifo_head <= '0;
       fifo_tail <= '0;
       wr_beat_ready <= 1'b0;
@@ -124,7 +126,8 @@ module top_axi_writer
     end
   end
 
-  // Descriptor ring: push, AW and W pointers
+  // Descriptor ring: push, AW and W pointers. Filled by the merger, so an AXI4
+  // reset alone keeps it; a core reset drops the descriptors not yet issued.
   logic [39:4] ring_addr [RING_DEPTH];
   logic [3:0] ring_len [RING_DEPTH];
   logic [2:0] ring_tile [RING_DEPTH];
@@ -142,7 +145,7 @@ module top_axi_writer
   assign w_ptr_next = w_ptr + 3'(burst_done);
 
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!rst_n && !axi_rst_n) begin
       push_ptr <= '0;
       aw_ptr <= '0;
       w_ptr <= '0;
@@ -169,23 +172,21 @@ module top_axi_writer
     end
   end
 
-  // Address channel
+  // Address channel. No AW leaves while the AXI4 reset is held.
   logic aw_free;
   logic hdr_pending;
   logic hdr_request;
   logic hdr_issue;
-  logic hdr_w_pending;
-  logic [2:0] hdr_pos;
   logic [5:0] outstanding;
   logic b_done;
-  logic hdr_w_done;
 
   assign aw_free = !m_axi_awvalid || m_axi_awready;
   assign hdr_request = (wr_hdr_start || hdr_pending) && rst_n && !purge;
-  assign hdr_issue = aw_free && hdr_request;
+  assign hdr_issue = aw_free && hdr_request && axi_rst_n;
   assign ring_issue = aw_free
                     && !hdr_request
                     && rst_n
+                    && axi_rst_n
                     && !purge
                     && aw_ptr != push_ptr
                     && outstanding < MAX_OUTSTANDING;
@@ -203,8 +204,6 @@ module top_axi_writer
       m_axi_awid <= '0;
       m_axi_awaddr <= '0;
       m_axi_awlen <= '0;
-      hdr_pos <= '0;
-      hdr_w_pending <= 1'b0;
       outstanding <= '0;
     end else begin
       if (hdr_issue) begin
@@ -212,7 +211,6 @@ module top_axi_writer
         m_axi_awid <= HEADER_ID;
         m_axi_awaddr <= {wr_hdr_addr, 9'd0};
         m_axi_awlen <= HEADER_LEN;
-        hdr_pos <= aw_ptr;
       end else if (ring_issue) begin
         m_axi_awvalid <= 1'b1;
         m_axi_awid <= {1'b0, ring_tile[aw_ptr[1:0]]};
@@ -220,12 +218,6 @@ module top_axi_writer
         m_axi_awlen <= {4'd0, ring_len[aw_ptr[1:0]]};
       end else if (m_axi_awready) begin
         m_axi_awvalid <= 1'b0;
-      end
-
-      if (hdr_issue) begin
-        hdr_w_pending <= 1'b1;
-      end else if (hdr_w_done) begin
-        hdr_w_pending <= 1'b0;
       end
 
       // Both neighbours are formed ahead, so awready and bvalid only select
@@ -237,8 +229,9 @@ module top_axi_writer
     end
   end
 
+  // The header request waits through an AXI4 reset; a core reset drops it
   always_ff @(posedge clk) begin
-    if (!rst_n || !axi_rst_n) begin
+    if (!rst_n) begin
       hdr_pending <= 1'b0;
     end else if (hdr_issue) begin
       hdr_pending <= 1'b0;
@@ -247,66 +240,118 @@ module top_axi_writer
     end
   end
 
+  // Burst records: the W side's own list of the bursts whose AW has been
+  // issued, in AW order, with each one's kind and length. The W beats of a
+  // burst do not wait for its AW to be accepted (AMBA AXI4, write transaction
+  // dependencies). At most RING_DEPTH substream bursts and one header are listed.
+  localparam int RECORDS = 8;
+  localparam int RECORD_BITS = $clog2(RECORDS);
+  localparam int RW = RECORD_BITS + 1;
+
+  logic rec_header [RECORDS];
+  logic [4:0] rec_len [RECORDS];
+  logic [RECORD_BITS:0] rec_head;
+  logic [RECORD_BITS:0] rec_tail;
+  logic [RECORD_BITS:0] rec_count_next;
+  logic [RECORD_BITS:0] rec_second;
+  logic rec_push;
+  logic rec_pop;
+
+  // Bursts issued before an AXI4 reset are dropped by the NoC: the W side
+  // still takes their beats from the merger, in order, but sends none of them
+  logic [RECORD_BITS:0] drop_count;
+  logic head_dropped;
+
+  assign rec_push = hdr_issue || ring_issue;
+  assign rec_count_next = rec_tail - rec_head + RW'(rec_push) - RW'(rec_pop);
+  assign rec_second = rec_head + RW'(1);
+  assign head_dropped = !axi_rst_n || drop_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !axi_rst_n) begin
+      rec_head <= '0;
+      rec_tail <= '0;
+      drop_count <= '0;
+    end else begin
+      if (rec_push) begin
+        rec_tail <= rec_tail + RW'(1);
+      end
+      if (rec_pop) begin
+        rec_head <= rec_head + RW'(1);
+      end
+      if (!axi_rst_n) begin
+        drop_count <= rec_count_next;
+      end else if (rec_pop && drop_count != '0) begin
+        drop_count <= drop_count - RW'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_push) begin
+      rec_header[rec_tail[RECORD_BITS-1:0]] <= hdr_issue;
+      rec_len[rec_tail[RECORD_BITS-1:0]] <= hdr_issue ? 5'(HEADER_LEN) : {1'b0, ring_len[aw_ptr[1:0]]};
+    end
+  end
+
   // Write channel, in AW order
   logic w_active;
   logic w_header;
   logic [4:0] w_left;
   logic w_free;
+  logic w_go;
   logic beat_ready;
   logic beat_load;
+  logic last_beat;
 
-  // A burst's W beats wait until its AW has been accepted
-  logic header_aw_waiting;
-  logic ring_aw_waiting;
-
-  assign header_aw_waiting = m_axi_awvalid && m_axi_awid == HEADER_ID;
-  assign ring_aw_waiting = m_axi_awvalid && m_axi_awid != HEADER_ID && w_ptr + 3'd1 == aw_ptr;
   assign w_free = !m_axi_wvalid || m_axi_wready;
+  assign w_go = head_dropped || w_free;
   assign beat_ready = w_header ? wr_hdr_valid : fifo_head != fifo_tail;
-  assign beat_load = w_active && w_free && (purge || beat_ready);
+  assign beat_load = w_active && w_go && (purge || beat_ready);
   assign fifo_pop = beat_load && !w_header && !purge;
-  assign wr_hdr_ready = w_active && w_header && w_free && !purge;
-  assign burst_done = beat_load && !w_header && w_left == 5'd0;
-  assign hdr_w_done = beat_load && w_header && w_left == 5'd0;
+  assign wr_hdr_ready = w_active && w_header && w_go && !purge;
+  assign last_beat = beat_load && w_left == 5'd0;
+  assign rec_pop = last_beat;
+  assign burst_done = last_beat && !w_header;
 
   // Next substream burst, taken at the last beat of this one
   logic chain;
 
   assign chain = CHAIN_BURSTS
                && burst_done
-               && w_ptr_next != aw_ptr
-               && !(hdr_w_pending && hdr_pos == w_ptr_next)
-               && !(m_axi_awvalid && m_axi_awid != HEADER_ID && w_ptr_next + 3'd1 == aw_ptr);
+               && rec_second != rec_tail
+               && !rec_header[rec_second[RECORD_BITS-1:0]];
 
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!rst_n && !axi_rst_n) begin
       w_active <= 1'b0;
       w_header <= 1'b0;
       w_left <= '0;
-      m_axi_wvalid <= 1'b0;
-      m_axi_wlast <= 1'b0;
-      m_axi_wstrb <= '0;
     end else begin
       if (!w_active) begin
-        if (hdr_w_pending && hdr_pos == w_ptr && !header_aw_waiting) begin
+        if (rec_head != rec_tail) begin
           w_active <= 1'b1;
-          w_header <= 1'b1;
-          w_left <= 5'(HEADER_LEN);
-        end else if (w_ptr != aw_ptr && !(hdr_w_pending && hdr_pos == w_ptr) && !ring_aw_waiting) begin
-          w_active <= 1'b1;
-          w_header <= 1'b0;
-          w_left <= {1'b0, ring_len[w_ptr[1:0]]};
+          w_header <= rec_header[rec_head[RECORD_BITS-1:0]];
+          w_left <= rec_len[rec_head[RECORD_BITS-1:0]];
         end
       end else if (beat_load) begin
         w_left <= w_left - 5'd1;
         if (chain) begin
-          w_left <= {1'b0, ring_len[w_ptr_next[1:0]]};
+          w_left <= rec_len[rec_second[RECORD_BITS-1:0]];
         end else if (w_left == 5'd0) begin
           w_active <= 1'b0;
         end
       end
+    end
+  end
 
-      if (beat_load) begin
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      m_axi_wvalid <= 1'b0;
+      m_axi_wlast <= 1'b0;
+      m_axi_wstrb <= '0;
+    end else begin
+      if (beat_load && !head_dropped) begin
         m_axi_wvalid <= 1'b1;
         m_axi_wlast <= w_left == 5'd0;
         if (purge) begin
@@ -323,7 +368,7 @@ module top_axi_writer
   end
 
   always_ff @(posedge clk) begin
-    if (beat_load) begin
+    if (beat_load && !head_dropped) begin
       if (purge) begin
         m_axi_wdata <= '0;
       end else if (w_header) begin
@@ -351,8 +396,7 @@ module top_axi_writer
   assign wr_idle = !m_axi_awvalid
                  && !m_axi_wvalid
                  && !w_active
-                 && w_ptr == aw_ptr
-                 && !hdr_w_pending
+                 && rec_head == rec_tail
                  && outstanding == 6'd0;
   assign settled = wr_idle;
   assign wr_empty = wr_idle
@@ -379,5 +423,13 @@ module top_axi_writer
   endproperty
   assert property (header_aw_in_time)
     else $error("header AW later than 10 cycles after the last done");
+
+  // The burst records never hold more than the ring's bursts and one header
+  property records_bounded;
+    @(posedge clk) disable iff (!reset_seen || (!rst_n && !axi_rst_n))
+      (rec_tail - rec_head) <= RW'(RING_DEPTH + 1);
+  endproperty
+  assert property (records_bounded)
+    else $error("more burst records than the ring's bursts and one header");
 
 endmodule

@@ -2,7 +2,9 @@
 // the prefix store and then from the entry point offsets funnel-shifted by the
 // prefix length, and pass it a byte a cycle through emulation prevention into
 // 16-byte beats. Every header hands over exactly 32 beats, so the ones past its
-// end carry no strobes.
+// end carry no strobes. A slice of one tile has no entry point, so its tail is
+// the stop bit alone (H.266 slice_header: the entry point syntax is sent only
+// when NumEntryPoints is above zero).
 module top_merger_header
   import cabac_pkg::*;
 (
@@ -26,6 +28,8 @@ module top_merger_header
 
   // sh_entry_offset_len_minus1 = 31 as ue(v)
   localparam logic [10:0] ENTRY_OFFSET_LEN = 11'b00000100000;
+  // The stop bit in the place of that code, for a slice of one tile
+  localparam logic [10:0] STOP_ONLY = 11'b10000000000;
   localparam logic [5:0] HEADER_BEATS = 6'd32;
 
   typedef enum logic [1:0] {
@@ -36,6 +40,7 @@ module top_merger_header
 
   // Sizes of this header
   logic [3:0] active_tiles;
+  logic single_tile;
   logic [11:0] header_bits;
   logic [6:0] prefix_words;
   logic [4:0] shift;
@@ -47,7 +52,9 @@ module top_merger_header
     for (int k = 0; k < TILES; k++) begin
       active_tiles = active_tiles + 4'(slice_mask[k]);
     end
-    header_bits = prefix_bits + 12'd12 + {3'd0, active_tiles - 4'd1, 5'd0};
+    single_tile = active_tiles == 4'd1;
+    // The prefix, then the 11-bit length code and 32 bits a further tile, then the stop bit
+    header_bits = single_tile ? prefix_bits + 12'd1 : prefix_bits + 12'd12 + {3'd0, active_tiles - 4'd1, 5'd0};
   end
 
   // Entry point values in tile order, then the stop bit
@@ -110,8 +117,8 @@ module top_merger_header
       producing <= 1'b1;
       phase <= FETCH;
       word_index <= '0;
-      remaining <= slice_mask;
-      entry_low <= ENTRY_OFFSET_LEN;
+      remaining <= single_tile ? '0 : slice_mask;
+      entry_low <= single_tile ? STOP_ONLY : ENTRY_OFFSET_LEN;
       tail_previous <= '0;
       next_valid <= 1'b0;
       prefix_words <= prefix_bits[11:5];

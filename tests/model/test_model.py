@@ -85,6 +85,14 @@ class HandWorkedTest(unittest.TestCase):
         header = slice_header(bytes(256), 0, [5, 7, 0, 0, 0, 0, 0, 0], 0x03)
         self.assertEqual(header, bytes([0x04, 0x00, 0x00, 0x03, 0x00, 0x00, 0x90]))
 
+    def test_header_one_tile(self):
+        # One tile has no entry point (H.266 slice_header: NumEntryPoints 0), so
+        # neither sh_entry_offset_len_minus1 nor an offset is sent: the stop bit
+        # follows the prefix, here after 3 prefix bits 101.
+        self.assertEqual(slice_header(bytes(256), 0, [5, 0, 0, 0, 0, 0, 0, 0], 0x01), bytes([0x80]))
+        self.assertEqual(slice_header(bytes([0xA0] + [0] * 255), 3, [0, 0, 0, 9, 0, 0, 0, 0], 0x08),
+                         bytes([0xB0]))
+
 
 class EmulationPreventionTest(unittest.TestCase):
     CASES = [

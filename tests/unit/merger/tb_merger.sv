@@ -74,7 +74,12 @@ module tb_merger;
   logic [3:0] awcache;
   logic [2:0] awprot;
   logic awvalid;
-  logic awready = 1'b0;
+  logic awready_random = 1'b0;
+  logic awready;
+  bit aw_waits_for_w = 1'b0;
+
+  // A slave may wait for WVALID before it asserts AWREADY (AMBA AXI4, write transaction dependencies)
+  assign awready = awready_random && (!aw_waits_for_w || wvalid);
   logic [127:0] wdata;
   logic [15:0] wstrb;
   logic wlast;
@@ -164,12 +169,15 @@ module tb_merger;
     for (int i = 0; i < bits_in_prefix; i++) begin
       bits.push_back(prefix_store[i / 32][8 * ((i / 8) % 4) + 7 - (i % 8)]);
     end
-    for (int i = 10; i >= 0; i--) begin
-      bits.push_back(entry_len[i]);
-    end
     for (int k = 0; k < TILES; k++) begin
       if (mask[k]) begin
         active.push_back(k);
+      end
+    end
+    // H.266 slice_header: sh_entry_offset_len_minus1 only when NumEntryPoints is above zero
+    if (active.size() > 1) begin
+      for (int i = 10; i >= 0; i--) begin
+        bits.push_back(entry_len[i]);
       end
     end
     for (int a = 0; a < active.size() - 1; a++) begin
@@ -287,14 +295,29 @@ module tb_merger;
     return addr >= base && addr < base + longint'(win_size[k]);
   endfunction
 
+  // Bursts that the NoC dropped in a reset: {first byte, byte after the last}
+  longint dropped_from[$];
+  longint dropped_to[$];
+
   always @(posedge clk) begin
     if (!axi_rst_n) begin
-      awready <= 1'b0;
+      // The NoC's own reset: every burst and response outstanding is dropped, the valids fall
+      foreach (aw_queue[i]) begin
+        dropped_from.push_back(aw_queue[i].addr);
+        dropped_to.push_back(aw_queue[i].addr + 16 * aw_queue[i].beats);
+      end
+      // An AW on the bus, not taken, is dropped too
+      if (awvalid) begin
+        dropped_from.push_back(longint'(awaddr));
+        dropped_to.push_back(longint'(awaddr) + 16 * (int'(awlen) + 1));
+      end
+      aw_queue.delete();
+      b_queue.delete();
+      awready_random <= 1'b0;
       wready <= 1'b0;
       bvalid <= 1'b0;
     end else begin
-      awready <= $urandom_range(99) < ready_percent;
-      wready <= $urandom_range(99) < ready_percent;
+      awready_random <= $urandom_range(99) < ready_percent;
 
       if (awvalid && awready) begin
         burst_t burst;
@@ -371,6 +394,8 @@ module tb_merger;
         bresp <= (b_sent == error_burst) ? 2'b10 : 2'b00;
         b_sent++;
       end
+      // W beats are taken once their burst's AW has been
+      wready <= aw_queue.size() > 0 && $urandom_range(99) < ready_percent;
     end
   end
 
@@ -395,8 +420,8 @@ module tb_merger;
   logic [TILES-1:0] done_so_far = '0;
   int header_wait = -1;
   always @(posedge clk) begin
-    if (slice_start) begin
-      done_so_far <= '0;
+    if (slice_start || !axi_rst_n) begin
+      done_so_far <= slice_start ? '0 : done_so_far | tile_done;
       header_wait <= -1;
     end else if (rst_n && slice_mask != 0) begin
       done_so_far <= done_so_far | tile_done;
@@ -587,6 +612,88 @@ module tb_merger;
     header_aw_seen = 0;
   endtask
 
+  function automatic bit in_dropped(longint addr);
+    foreach (dropped_from[i]) begin
+      if (addr >= dropped_from[i] && addr < dropped_to[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // After an AXI4 reset in mid-slice: every byte written is the right byte at its address, every byte
+  // missing lies in a burst that the NoC dropped, the lengths are right, and nothing is left outstanding
+  task automatic check_slice_after_noc_reset();
+    byte unsigned header[$];
+    int lengths [TILES];
+    longint header_addr = longint'(hdr_base) << 9;
+    int missing = 0;
+    int present = 0;
+    for (int k = 0; k < TILES; k++) begin
+      lengths[k] = ep_stream[k].size();
+    end
+    slice_header(int'(prefix_bits), lengths, slice_mask, header);
+    if (hdr_length != 10'(header.size())) begin
+      $error("hdr_length %0d, expected %0d", hdr_length, header.size());
+      errors++;
+    end
+    foreach (header[i]) begin
+      if (!memory.exists(header_addr + i)) begin
+        missing++;
+        if (!in_dropped(header_addr + i)) begin
+          $error("header byte %0d missing, and no dropped burst covers it", i);
+          errors++;
+          break;
+        end
+      end else if (memory[header_addr + i] != header[i]) begin
+        $error("header byte %0d wrong", i);
+        errors++;
+        break;
+      end else begin
+        present++;
+      end
+    end
+    for (int k = 0; k < TILES; k++) begin
+      if (slice_mask[k]) begin
+        longint base = longint'(win_base[k]) << 4;
+        if (sub_length[k] != 24'(lengths[k])) begin
+          $error("tile %0d: sub_length %0d, expected %0d", k, sub_length[k], lengths[k]);
+          errors++;
+        end
+        for (int i = 0; i < lengths[k]; i++) begin
+          if (!memory.exists(base + i)) begin
+            missing++;
+            if (!in_dropped(base + i)) begin
+              $error("tile %0d: byte %0d of %0d missing, and no dropped burst covers it", k, i, lengths[k]);
+              errors++;
+              break;
+            end
+          end else if (memory[base + i] != ep_stream[k][i]) begin
+            $error("tile %0d: byte %0d of %0d wrong", k, i, lengths[k]);
+            errors++;
+            break;
+          end else begin
+            present++;
+          end
+        end
+      end
+    end
+    if (memory.num() != present) begin
+      $error("%0d bytes written, %0d of them where the slice's bytes belong", memory.num(), present);
+      errors++;
+    end
+    if (aw_queue.size() != 0 || b_queue.size() != 0) begin
+      $error("slice_done with %0d bursts and %0d responses outstanding", aw_queue.size(), b_queue.size());
+      errors++;
+    end
+    if (header_aw_seen > 1) begin
+      $error("%0d header AWs", header_aw_seen);
+      errors++;
+    end
+    $display("after the AXI4 reset: %0d bytes written, %0d lost in %0d dropped bursts", present, missing,
+             dropped_from.size());
+  endtask
+
   task automatic run_slice(input logic [TILES-1:0] mask, input int bits_in_prefix, input bit tight_windows);
     setup_slice(mask, bits_in_prefix, tight_windows);
     clear_slice_record();
@@ -710,6 +817,50 @@ module tb_merger;
           end
           run_slice(random_mask(), $urandom_range(2048), 1'b0);
         end
+      end
+      "one_tile": begin
+        // No entry point: the stop bit follows the prefix (0x80 and one byte with no prefix)
+        run_slice(8'h01, 0, 1'b0);
+        if (hdr_length != 10'd1 || memory[longint'(hdr_base) << 9] != 8'h80) begin
+          $error("one-tile header with no prefix: %0d bytes, first %h; expected 1 byte 80", hdr_length,
+                 memory[longint'(hdr_base) << 9]);
+          errors++;
+        end
+        run_slice(8'h08, 37, 1'b0);
+        run_slice(8'h80, 2048, 1'b0);
+        run_slice(8'h02, $urandom_range(2047), 1'b0);
+      end
+      "w_first": begin
+        // The slave raises AWREADY only in cycles with WVALID high
+        aw_waits_for_w = 1'b1;
+        run_slice(8'h01, 0, 1'b0);
+        run_slice(8'hFF, 37, 1'b0);
+        ready_percent = 40;
+        repeat (3) run_slice(random_mask(), $urandom_range(2048), 1'b0);
+        aw_waits_for_w = 1'b0;
+      end
+      "axi_reset": begin
+        // The AXI4 reset with the NoC's own, at a random moment of a slice on tiles 0 to 3 of 400 to 800
+        // words each; the slice must go on and end, and only the dropped bursts' bytes be lost
+        min_bytes = 3200;
+        max_bytes = 6400;
+        for (int round = 0; round < 12; round++) begin
+          produce_percent = $urandom_range(100, 30);
+          ready_percent = $urandom_range(100, 30);
+          setup_slice(8'h0F, $urandom_range(300), 1'b0);
+          clear_slice_record();
+          dropped_from.delete();
+          dropped_to.delete();
+          start_slice();
+          repeat ($urandom_range(2000, 100)) @(posedge clk);
+          axi_rst_n <= 1'b0;
+          repeat (6) @(posedge clk);
+          axi_rst_n <= 1'b1;
+          wait_slice_done(200000);
+          check_slice_after_noc_reset();
+        end
+        min_bytes = 1;
+        max_bytes = 600;
       end
       default: begin
         $error("unknown test %s", test_name);
