@@ -452,14 +452,16 @@ $(SEQ_VIEWS)/%.lib: scripts/icg_views.py
 	python3 scripts/icg_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@.tmp > $@.log
 	mv $@.tmp $@
 
+# Each part runs whatever the one before it finds, and the step fails at the end if any part failed
 check-targets: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 	ODB=$(TILE_RESULTS)/3_place.odb REPORT=$(TILE_WORK)/targets.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
-	python3 scripts/check_targets.py --level tile --report $(TILE_WORK)/targets.json \
-	  --config flow/cabac_tile/config.mk
 	ODB=$(TOP_RESULTS)/3_place.odb REPORT=$(TOP_WORK)/targets.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
+	python3 scripts/check_targets.py --level tile --report $(TILE_WORK)/targets.json \
+	  --config flow/cabac_tile/config.mk; tile=$$?; \
 	python3 scripts/check_targets.py --level top --report $(TOP_WORK)/targets.json \
-	  --config flow/gisors_cabac/config.mk
-	$(MAKE) -C tests/targets test
+	  --config flow/gisors_cabac/config.mk; top=$$?; \
+	$(MAKE) -C tests/targets test; plants=$$?; \
+	test $$tile -eq 0 && test $$top -eq 0 && test $$plants -eq 0
 
 # Hold-repair cells of the routed layouts, by the endpoint that each serves, with the mode and corner that
 # binds it, at SS, TT and FF in every mode

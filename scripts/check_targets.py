@@ -166,10 +166,14 @@ def check_top(report, settings, limits, check):
 
 
 def check_tile(report, settings, limits, check, stage):
-    # Partition utilization, judged at the floorplan: cells and macros over the core
+    # Partition utilization, judged on the placed design: cells and macros over the core, the area inside the
+    # die's margin in which rows and SRAMs stand
     die = report["die"]
     if stage == "placed":
-        core_area = (die[2] - die[0]) * (die[3] - die[1])
+        if "core" not in report:
+            raise InputError("no core area in the report")
+        core = report["core"]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
         macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in report["macros"])
         utilization = 100.0 * (report["cell_area_um2"] + macro_area) / core_area
         wanted = limits["utilization_pct"]
@@ -352,7 +356,10 @@ def main():
     if args.level == "top":
         check_top(report, settings, limits, check)
     else:
-        check_tile(report, settings, limits, check, args.stage)
+        try:
+            check_tile(report, settings, limits, check, args.stage)
+        except InputError as fault:
+            check.error(str(fault))
 
     # Keep-out between standard cells and macros
     gap = report["cell_to_macro_um"]
@@ -367,14 +374,11 @@ def main():
     high = [layer for layer in port_layers if layer_number(layer) > layer_number(limits["max_layer"])]
     check.target("port layers", " ".join(port_layers), f"<= {limits['max_layer']}", not high)
 
-    # Scan chains: none stitched yet or all of them once placed, all of them once routed
+    # Scan chains: the flow stitches them after global placement, before the placed database is written, so
+    # every chain is there at both stages
     stitched = report["scan_chains_stitched"]
     chains = limits["scan_chains"]
-    if args.stage == "placed":
-        measured = f"{stitched} (not stitched yet)" if stitched == 0 else str(stitched)
-        check.target("scan chains", measured, f"{chains} once stitched", stitched in (0, chains))
-    else:
-        check.target("scan chains", stitched, chains, stitched == chains)
+    check.target("scan chains", stitched, chains, stitched == chains)
 
     if args.stage == "routed":
         odb = report.get("source", "no source in the report")

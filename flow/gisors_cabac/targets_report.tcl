@@ -9,6 +9,7 @@ proc box {shape} { list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]]
 proc quote {text} { return "\"[string map {\\ \\\\ \" \\\"} $text]\"" }
 
 set die [$block getDieArea]
+set core [$block getCoreArea]
 
 # Macros and their pins
 set macros {}
@@ -168,6 +169,7 @@ puts $out "  \"generated_by\": \"flow/gisors_cabac/targets_report.tcl\","
 puts $out "  \"design\": [quote [$block getName]],"
 puts $out "  \"source\": [quote $::env(ODB)],"
 puts $out "  \"die\": \[[join [box $die] ,]\],"
+puts $out "  \"core\": \[[join [box $core] ,]\],"
 puts $out "  \"cell_area_um2\": [format %.3f [expr {$cell_area / $dbu / $dbu}]],"
 puts $out "  \"row_area_um2\": [format %.3f [expr {$row_area / $dbu / $dbu}]],"
 puts $out "  \"cell_to_macro_um\": [expr {$gap == 1e9 ? "null" : [format %.3f [expr {$gap / $dbu}]]}],"
