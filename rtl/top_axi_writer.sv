@@ -424,9 +424,18 @@ module top_axi_writer
   assert property (header_aw_in_time)
     else $error("header AW later than 10 cycles after the last done");
 
-  // The burst records never hold more than the ring's bursts and one header
+  // The burst records never hold more than the ring's bursts and one header. They are
+  // defined once both resets have been seen together, as at power-on.
+  logic both_resets_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n && !rst_n) begin
+      both_resets_seen <= 1'b1;
+    end
+  end
+
   property records_bounded;
-    @(posedge clk) disable iff (!reset_seen || (!rst_n && !axi_rst_n))
+    @(posedge clk) disable iff (!both_resets_seen || (!rst_n && !axi_rst_n))
       (rec_tail - rec_head) <= RW'(RING_DEPTH + 1);
   endproperty
   assert property (records_bounded)
