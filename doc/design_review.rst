@@ -147,7 +147,9 @@ specification, found three more faults (F1 to F3). A reading of release 1.0's
 records, with one fresh-clone ``make signoff`` of it, found six more (G1 to
 G6), which set the work of release 1.1. A reading of the speed-grade job
 (release 1.3, 900 MHz) found seven more (I1 to I7) in its first text and
-limits, fixed before the work started.
+limits, fixed before the work started. Release 1.3's top RTL had four faults
+that its benches did not reach (J1 to J4), and its floorplan check was looser
+than the specification (J5); release 1.4 mends them.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +393,47 @@ limits, fixed before the work started.
      - The SDCs' period is 1111 ps, and the 900 MHz configurations run the
        workload at 1.111 ns (``power.workload``).
      - the 900 MHz ``sdc`` and ``power`` checks
+   * - J1
+     - The phase register stops ``cfg_clk`` in a core reset, so a cfg reset
+       given meanwhile, or at power-on, reached the register port only at the
+       first ``cfg_clk`` edge after the core reset, the first that the master
+       samples: stale ``bvalid``, ``rvalid`` and readys there, and ``cfg_irq``
+       still high after a core reset cleared the events.
+     - high
+     - The divider gate also passes ``core_clk`` while the core reset acts,
+       with ``cfg_phase`` low; on those edges the port's reset acts,
+       ``cfg_irq`` follows the events, and the handshake holds.
+     - unit bench ``tb_top_regs`` (resets together, cfg reset inside a core
+       reset, random power-on, ``cfg_irq`` after a core reset)
+   * - J2
+     - The AXI4 writer held a burst's W beats until its AW was accepted,
+       which AMBA AXI4's write transaction dependencies forbid; a slave that
+       waits for ``wvalid`` before ``awready`` hung it.
+     - high
+     - The W side keeps its own records of issued bursts, with kind and
+       length, and sends beats as soon as a record exists.
+     - merger bench ``w_first``
+   * - J3
+     - ``axi_rst_n`` emptied the writer's beat FIFO and descriptor ring,
+       which the merger fills and counts, so beats were lost or went to the
+       next burst's address and the slice never ended.
+     - high
+     - The AXI4 reset clears the channels alone and drops the bursts in
+       flight, whose beats are still taken from the merger; queued work goes
+       on.
+     - merger bench ``axi_reset``
+   * - J4
+     - A one-tile slice header carried sh_entry_offset_len_minus1, which
+       H.266 sends only when NumEntryPoints is above zero.
+     - high
+     - The stop bit follows the prefix; the model and the interface follow.
+     - merger bench ``one_tile``; model test ``test_header_one_tile``
+   * - J5
+     - The floorplan check divided the tile's area by the die, not the core,
+       and accepted a placed design with no chain stitched.
+     - medium
+     - It divides by the core and requires every chain at both stages.
+     - ``tests/targets`` plants; the tile's miss is listed
 
 Changes to the plan after the review
 ------------------------------------

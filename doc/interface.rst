@@ -15,7 +15,11 @@ Clocks and resets
 the block, by a clock gate whose enable register (the phase register) toggles
 every ``core_clk`` cycle. ``cfg_phase`` is that register. A ``cfg_clk`` rising
 edge falls at the end of every ``core_clk`` cycle in which ``cfg_phase`` is 1, so
-logic outside the block samples the register port on those edges only.
+logic outside the block samples the register port on those edges only. While a
+core reset acts, ``cfg_phase`` stays low and no cycle ends on a ``cfg_clk``
+edge; inside the block the gate then passes ``core_clk``, with ``cfg_phase``
+low, so that the register port's own reset acts and ``cfg_irq`` follows the
+cleared events, while its handshake and read data hold.
 
 Both reset inputs are active low and are sampled on ``core_clk``. Assertion and
 release pass through two ``core_clk`` flip-flops without asynchronous clear, so
@@ -37,23 +41,36 @@ both synchronizer outputs are held inactive.
    * - ``core_rst_n``
      - coding engine, every tile (through its own reset), spine, merger,
        configuration, status, events, power-state controller, the phase
-       register (``cfg_clk`` pauses low)
+       register (``cfg_phase`` low: no ``cfg_clk`` edge)
      - AXI4 channel bookkeeping (issued bursts are completed with strobes low
        and their responses collected), the cfg-domain read data and handshake
      - ``syn_ready`` low; no AW is issued for new work until the writer's
        outstanding bursts and responses are complete; the register port stalls
-       (no ``cfg_clk`` edge) and resumes where it stopped
+       (no ``cfg_clk`` edge) and resumes where it stopped; ``cfg_irq`` is low
+       at the first ``cfg_clk`` edge after the reset
    * - ``cfg_rst_n``
      - AXI4-Lite handshake, read data register, ``cfg_irq``
      - every core-domain register, a running slice, the power state
-     - AXI4-Lite ready and valid outputs low; a request that the cfg side had
-       passed to the core side before the reset completes in the core domain,
-       and its response is dropped
+     - AXI4-Lite ready and valid outputs low at every ``cfg_clk`` edge after
+       the one at which the reset takes effect, until the port leaves its
+       reset: two ``cfg_clk`` edges after the release, and so after the end of
+       a core reset held with it (power-on included); a request that the cfg
+       side had passed to the core side before the reset completes in the core
+       domain, and its response is dropped
    * - ``axi_rst_n``
-     - AXI4 channel bookkeeping of ``top_axi_writer``
-     - everything else
+     - AXI4 channels of ``top_axi_writer``: AW and W valid, the count of
+       outstanding bursts, the write error flag
+     - everything else, the writer's beat FIFO, burst descriptors and header
+       request included
      - must be asserted only together with the NoC's own reset, or together
-       with ``core_rst_n`` at power-on
+       with ``core_rst_n`` at power-on. Bursts whose AW was issued before it
+       and whose W beats or response were not complete are dropped: their
+       remaining beats are taken from the merger and not sent, and their data
+       is lost with no event. The rest of the slice is written, every AW issued
+       after the release followed by its own beats, and the slice ends with
+       ``slice_done``; ``SUB_LENGTH`` and ``HDR_LENGTH`` are the whole slice's.
+       Software that resets the NoC in mid-slice takes that slice's output as
+       incomplete
    * - tile ``rst_n`` (from the power-state controller)
      - the whole tile
      - the other tiles
@@ -143,7 +160,9 @@ row (always on), tiles 4 to 7 the north row (switched).
      - out
      - 1
      - cfg_clk
-     - interrupt, high while any enabled event is set
+     - interrupt, high while any enabled event is set: a register on
+       ``cfg_clk`` that changes at the first ``cfg_clk`` edge after
+       ``EVENTS`` or ``IRQ_ENABLE`` changes
    * - ``cfg_phase``
      - out
      - 1
@@ -173,8 +192,11 @@ row (always on), tiles 4 to 7 the north row (switched).
        stitched after placement
 
 AXI4 IDs: header writes use ID 8, substream writes of tile k use ID k. Every
-burst is INCR with 16-byte beats, at most 16 beats, and never crosses a 4 KB
-boundary. ``bresp`` other than OKAY sets the ``axi_error`` event; the data is
+burst is INCR with 16-byte beats. A substream burst has at most 4 beats and
+ends at a 64-byte boundary as built (``BYPASS_LANES`` above 6, two read lanes),
+and at most 8 beats ending at a 128-byte boundary with one read lane. The
+header burst has 32 beats, and no burst crosses a 4 KB boundary. A burst's W beats may start before its AW is accepted (AMBA AXI4,
+write transaction dependencies); bursts' beats follow in AW order. ``bresp`` other than OKAY sets the ``axi_error`` event; the data is
 not written again.
 
 Tile ports
@@ -356,10 +378,12 @@ the slice ends with the ``overflow`` event. A substream of exactly
 
 Slice header. The reserved area at ``HDR_BASE`` (512 bytes, 512-byte aligned)
 receives the slice header NAL unit: the prefix of ``PREFIX_BITS`` bits from the
-prefix store, then sh_entry_offset_len_minus1 as ue(v) of 31 (``00000100000``),
-then for each active tile but the last, in tile order, entry_point_offset_minus1
-as 32 bits (its substream length after emulation prevention, minus one), then a
-one and zero bits to the byte boundary. Emulation prevention is applied to the
+prefix store; then, when more than one tile is active (NumEntryPoints above
+zero), sh_entry_offset_len_minus1 as ue(v) of 31 (``00000100000``) and for each
+active tile but the last, in tile order, entry_point_offset_minus1 as 32 bits
+(its substream length after emulation prevention, minus one); then a one and
+zero bits to the byte boundary. A one-tile slice's header is thus the prefix
+and the stop bit (0x80 and ``HDR_LENGTH`` 1 with no prefix). Emulation prevention is applied to the
 whole header. When the last active tile raises ``ctl_done``, one AW of 32 beats
 covering the whole area is issued within 10 ``core_clk`` cycles if the AW channel
 is idle, and its data follows with strobes set on the header bytes only.
@@ -390,7 +414,9 @@ Requests that meet
   ``busy`` is set are refused with SLVERR and change nothing. Control, power,
   event and interrupt registers may be written at any time.
 - Prefix longer than 256 bytes: a write of ``PREFIX_BITS`` above 2048 is refused
-  with SLVERR and sets the ``prefix_error`` event; the register keeps its value.
+  with SLVERR and sets the ``prefix_error`` event, also while ``busy`` is set;
+  the register keeps its value. Only bits 11:0 are written and compared with
+  2048, so a write of 0x1000 writes 0 with OKAY.
 - Syntax words before admission: a tile's syntax port opens at its admitted
   slice start and closes once its ``TERM`` word with bin 1 has been accepted.
   Producers must present a slice's words only after admission; words presented
@@ -400,7 +426,11 @@ Registers
 ---------
 
 All registers are 32 bits, on the AXI4-Lite port, and live in the core domain
-unless stated. Unlisted addresses read zero and ignore writes with OKAY.
+unless stated. Unlisted addresses read zero and ignore writes with OKAY. A core
+reset sets every register to zero except ``ID`` and ``STATUS``, the prefix
+store and the windows included. Bits outside the listed fields read zero and
+ignore writes, writes to read-only registers are ignored with OKAY, and
+``CTRL`` reads zero.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +454,11 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
    * - 0x00C
      - ``STATUS``
      - RO
-     - bit 0 ``busy``, bit 1 ``north_on`` (stable on), bit 2 ``north_pending``
-       (transition in progress), bit 3 ``axi_idle``, bits 15:8 tile busy
+     - bit 0 ``busy``, bit 1 ``north_on`` (set only in the north row
+       sequencer's "on" state), bit 2 ``north_pending`` (set in every state
+       but "on" and "off": the drain before a power-down and the wait for
+       ``pmu_pwr_ack`` to fall after a core reset included), bit 3
+       ``axi_idle``, bits 15:8 tile busy
    * - 0x010
      - ``EVENTS``
      - W1C
@@ -439,12 +472,12 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
    * - 0x020
      - ``SLICE``
      - RW, slice parameter
-     - bits 5:0 slice QP, bits 9:8 init type (0 to 2), bits 23:16 active tile
-       mask
+     - bits 5:0 slice QP, bits 9:8 init type (0 to 2; 3 must not be
+       written), bits 23:16 active tile mask
    * - 0x024
      - ``HDR_BASE_LO``
      - RW, slice parameter
-     - bits 31:9 of the header address
+     - bits 31:9 of the header address, in place; bits 8:0 read zero
    * - 0x028
      - ``HDR_BASE_HI``
      - RW, slice parameter
@@ -470,7 +503,7 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
    * - 0x200 + 16k
      - ``WIN_BASE_LO[k]``
      - RW, slice parameter
-     - bits 31:4 of tile k's window address
+     - bits 31:4 of tile k's window address, in place; bits 3:0 read zero
    * - 0x204 + 16k
      - ``WIN_BASE_HI[k]``
      - RW, slice parameter
@@ -482,7 +515,10 @@ unless stated. Unlisted addresses read zero and ignore writes with OKAY.
    * - 0x20C + 16k
      - ``SUB_LENGTH[k]``
      - RO
-     - substream length after emulation prevention from the last slice
+     - tile k's substream length after emulation prevention; zero for a tile
+       that the last slice did not use. During a slice it keeps the last
+       slice's value until the tiles start after the context broadcast, then
+       counts tile k's bytes from zero as they are written
 
 The metal revision (release 1.2.1) added ``AXI_ERR`` and changed ``ID``, and
 release 1.3 has both in its RTL; release 1.2 reads zero at 0x034. ``AXI_ERR`` keeps the write response that
@@ -492,8 +528,9 @@ or ``EXOKAY``, since any code but ``OKAY`` sets the event) in bits 1:0 and its
 error response changes nothing. Clearing the event (a write of 1 to
 ``EVENTS`` bit 4) clears ``AXI_ERR`` in the same cycle. Where an error
 response and that clear meet in one cycle, the event stays set, as every
-event does in the cycle of its clear, so ``AXI_ERR`` keeps the response that
-it holds and the new one is not recorded. A core reset clears it. Writes to
+event does in the cycle of its clear: if the event was set, ``AXI_ERR`` keeps
+the response that it holds and the new one is not recorded; if it was clear,
+the new response sets it and is recorded. A core reset clears it. Writes to
 0x034 are ignored with ``OKAY``.
 
 For example, with ``axi_error`` clear, a response of ``SLVERR`` to a burst of
@@ -521,10 +558,12 @@ to 0: wait for any slice that uses a north tile to end, stop the north clocks,
 close the clamps, assert the north resets, drop ``pmu_pwr_req``, and once
 ``pmu_pwr_ack`` falls take the row as off; ``power_done``. After a core reset
 ``pmu_pwr_req`` is low and the row is isolated and in reset; the controller waits
-for ``pmu_pwr_ack`` low before it takes the row as off, and takes it as on only
-when ``pmu_pwr_ack`` rises after ``pmu_pwr_req`` has risen. A write of
-``north_on`` during a transition sets the new target, which is taken up once
-the transition ends.
+for ``pmu_pwr_ack`` low before it takes the row as off, which sets no
+``power_done``, and takes it as on only when ``pmu_pwr_ack`` rises after
+``pmu_pwr_req`` has risen. A write of ``north_on`` during a transition sets the
+new target, which is taken up once the transition ends; the wait for a north
+slice before a power-down is part of that transition, so a write of 1 during it
+is taken up once the row is off.
 
 In scan mode, ``pmu_pwr_req`` is forced high. The scan procedure must wait for
 ``pmu_pwr_ack`` before the first shift.

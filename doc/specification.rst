@@ -350,8 +350,8 @@ ctxInc 32 into two kinds.
 
 Elements that never occur in I slices have no init type 0 value in the
 standard, and the table holds 35 for them. Indices at or above the last used
-context, and init type 3, give initValue 35 and shiftIdx 0. They are never
-coded.
+context give initValue 35 and shiftIdx 0. They are never coded. Init type 3
+is not H.266's, and the interface forbids writing it.
 
 Top units
 ---------
@@ -383,8 +383,13 @@ Each reset input passes through its own two-flop synchronizer on ``core_clk``.
 ``cabac_cfg_clock`` holds the phase register and the divider gate, and stretches
 the register port reset: a counter of ``cfg_clk`` edges, cleared while the
 synchronized ``cfg_rst_n`` is low, keeps the cfg-domain reset asserted until two
-edges have passed after release. The north tiles each get their own root clock
-gate, which only ``top_power_ctrl`` enables.
+edges have passed after release. While the core reset holds the phase register
+low, the divider gate also passes ``core_clk``: those edges end cycles with
+``cfg_phase`` low, so no logic outside takes them as ``cfg_clk`` edges, and
+``top_regs`` uses them only to act on its own reset and to update ``cfg_irq``;
+its handshake and read data load only on edges with ``cfg_phase`` high. The
+north tiles each get their own root clock gate, which only ``top_power_ctrl``
+enables.
 
 ``top_regs`` keeps the AXI4-Lite handshake, the read data and ``cfg_irq`` on
 ``cfg_clk``. An accepted request waits in command registers. The core side acts
@@ -394,7 +399,9 @@ ahead of a held read. Byte strobes are honoured, so ``CTRL.start`` needs strobe 
 ``busy`` runs from admission until ``slice_done``, or while the merger is busy.
 
 The north row sequencer steps through the states below. A ``north_on`` write
-during a transition is taken up once the row is on or off again.
+during a transition is taken up once the row is on or off again; the drain is
+the start of a power-down, so a write of 1 during it is taken up once the row
+is off.
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +436,18 @@ during a transition is taken up once the row is on or off again.
      - released
      - closed
      - 3 cycles have passed
-   * - on, drain
+   * - on
      - high
      - running
      - released
      - open
-     - ``north_on`` is clear and no running slice uses a north tile
+     - ``north_on`` is clear
+   * - drain
+     - high
+     - running
+     - released
+     - open
+     - no running slice uses a north tile
    * - stop, clamp, reset
      - high
      - stopped
@@ -525,28 +538,35 @@ compared with the tile's ``ctl_length``, and a difference sets
 The header builder (``top_merger_header``) starts on the last active tile's
 ``ctl_done``. It forms the header 32 bits at a time, first from the prefix store
 and then from the ue(v) code, the entry points and the stop bit, shifted by
-``PREFIX_BITS`` mod 32. Emulation prevention runs a byte a cycle, so a 300-byte
+``PREFIX_BITS`` mod 32. With one active tile there is no entry point, and the
+stop bit follows the prefix. Emulation prevention runs a byte a cycle, so a 300-byte
 header takes about 400 cycles. The builder always hands over 32 beats, and
 beats past the header carry no strobes.
 
 ``top_axi_writer`` keeps closed bursts in a 4-entry descriptor ring, with their
-beats in an 8-beat FIFO. A burst is issued only once all its beats are in the
-FIFO, so W never waits on the merger inside a burst. The header request comes
+beats in a beat FIFO (4 beats with two read lanes, 8 with one). With one read
+lane a burst is issued only once all its beats are in the FIFO; with two the
+merger sends a burst's descriptor ahead of its beats. The header request comes
 straight from the done pulses, so the header AW is presented in the cycle after
-the last done whenever the AW register is free, ahead of any queued burst. Its
-W beats follow those of bursts issued before it. The W beats of a burst start
-only after its AW has been accepted, and ``bready`` is always high.
+the last done whenever the AW register is free, ahead of any queued burst. The
+W side keeps its own records of the bursts whose AW has been issued, in AW
+order, each with its kind and length, and a burst's W beats start as soon as
+its record exists, without waiting for ``awready`` (AMBA AXI4, write
+transaction dependencies). The header's beats follow those of bursts issued
+before it. ``bready`` is always high.
 
 .. list-table:: Writer state and its resets
    :header-rows: 1
 
    * - state
      - reset by
-   * - AW and W output registers, ring pointers and lengths, header position,
-       response count, purge flag
+   * - AW and W valid, AW and W output registers, count of outstanding
+       bursts, write error flag
      - ``axi_rst_n``
    * - beat FIFO, bursts not yet issued, header request
-     - ``core_rst_n`` or ``axi_rst_n``
+     - ``core_rst_n``
+   * - ring pointers, burst records and the W side's progress, purge flag
+     - both together (power-on)
 
 A core reset sets the purge flag. Bursts not yet issued are dropped, every
 issued burst (one still waiting for ``awready`` included) is completed with
@@ -557,6 +577,13 @@ applies only when no purge is running. ``axi_idle`` is high when no AW is
 pending, no W beat is owed and no response is outstanding. ``slice_done``
 follows once the header has been requested, every active tile's last beat has
 been handed over and the writer holds nothing.
+
+An AXI4 reset (with the NoC's own) marks every burst record that it finds as
+dropped: the W side still takes those bursts' beats, from the FIFO or the header
+builder, in order, and sends none of them. The FIFO and the ring, which the
+merger fills and counts, keep their contents, so the bursts not yet issued are
+issued after the release and each is followed by its own beats. Only the
+dropped bursts' data is lost, and the slice ends as usual.
 
 Data registers that travel with a valid bit (FIFO entries, pipeline payload)
 have no reset, to save area. Every valid bit and control register is reset.
@@ -1275,7 +1302,12 @@ a core reset acts, ``cfg_phase`` toggles outside it, and the fixed AXI4 fields
 Throughput is measured at the syntax ports. Acceptance runs about 130 words
 ahead of the coder, because that many words wait in the spine and the input
 FIFO, so the bypass phase of each tile repeats one random block of 32 words
-(``BYPASS`` runs of 8 to 32 bins and ``REMAINDER`` words with Rice 0 to 3). The
+(``BYPASS`` runs of 8 to 32 bins, and ``REMAINDER`` words with Rice r of 0 to
+3). In case ``workload`` each tile's block holds 13 to 20 ``REMAINDER`` words
+with values from 0 to 23969, 6 to 12 of them below 5 x 2^r (a prefix and the r
+suffix bits alone), and 12 to 19 ``BYPASS`` runs; ``scripts/gen_cases.py`` draws
+them. One syntax word enters a tile a cycle, so the bypass figure holds while
+the words carry at least ``BYPASS_LANES`` bypass bins each on average. The
 testbench counts bins over whole multiples of 64 words, so the bins counted
 equal the bins coded in the same cycles whatever the depth. The figure is the
 lowest tile's rate. The rate of a block also depends on the range that the
