@@ -30,7 +30,7 @@ def elaborate(work):
     script = "; ".join([
         f"read_verilog -lib {stubs}",
         "read_slang " + " ".join(files) + " --top gisors_cabac"
-        " --blackboxed-module cabac_tile --ignore-assertions",
+        " --blackboxed-module cabac_tile --ignore-assertions --allow-use-before-declare",
         "hierarchy -top gisors_cabac",
         "proc",
         "flatten",
