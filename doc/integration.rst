@@ -2,7 +2,7 @@ Gisors-CABAC integration notes
 ==============================
 
 Gisors-CABAC goes into the 8K encoder chip as one hard block of 419.624 um by
-255.712 um. Release 1.3 comes in two speed grades, 800 MHz and 900 MHz at the
+255.712 um. Release 1.4 comes in two speed grades, 800 MHz and 900 MHz at the
 same corner, from one layout: the hand-off views serve both, and each grade
 has its own set of SDCs (``sdc_800mhz``, ``sdc_900mhz``). Its outline, top
 pins and bump map are release 1.2's, as the committed table
@@ -17,13 +17,12 @@ chip and what we hand over. Ports, registers and coding rules are in the
 Gisors-CABAC interface, and the block's own structure in the Gisors-CABAC
 specification.
 
-The layout figures below come from top-route-5 and tile-route-2 and from the
-runs on them named in each table. The drop figures come from sign-off's power
-and drop checks with the current bump map on the same layout (run records
-top-bumps-1 and top-north-off-1). Release 1.3 placed every cell again but kept
-the outline, the tile placement, the pins and the bumps, so those tables hold
-for it; its timing, power and drop at both grades are in the README and the
-release notes.
+Release 1.4 lays out the top again on release 1.3's tile, with the outline,
+tile placement, pins and bumps of release 1.2 (``make check-pins`` holds the
+pins and bumps to the committed table). The clock, timing, scan and drop
+figures below come from make-signoff-14, the fresh-clone ``make signoff`` of
+release 1.4, and from its working-build twin record-1.4, whose layouts are
+the same bytes.
 
 Outline and placement
 ---------------------
@@ -81,8 +80,8 @@ the bumps of the bump map.
 Clocks
 ------
 
-``core_clk`` is the only clock input, at 1.25 ns. One tree reaches the top's
-12,670 flops and the eight tiles' ``clk`` pins. The tree builder counts each
+``core_clk`` is the only clock input, at 1.25 ns (1.111 ns at 900 MHz). One
+tree reaches the top's 12,589 flops and the eight tiles' ``clk`` pins. The tree builder counts each
 tile's own insertion from its timing view, so both levels' flops land
 together. The balance point that the chip should aim at is the mean clock
 arrival at the spine's own registers, which is where every port is registered
@@ -98,26 +97,31 @@ budgets then hold as written.
      - TT
      - FF
      - run
-   * - mean arrival at the spine's registers (balance point)
-     - 439.9
-     - 329.9
+   * - mean arrival at the registers on port paths (balance point), sign-off
+     - 459.1
+     - 344.2
+     - 278.3
+     - make-signoff-14
+   * - mean arrival at the top's flops, flat
+     - 443.7
+     - not timed
      - 266.7
-     - make-signoff-6
+     - make-signoff-14
    * - all flops of both levels, flat
-     - 401.7 to 438.1
+     - 412.1 to 460.4
      - not timed
-     - 238.1 to 267.1
-     - make-signoff-6
+     - 242.1 to 280.3
+     - make-signoff-14
    * - skew across both levels, flat (flops)
-     - 36.5
+     - 48.3
      - not timed
-     - 28.9
-     - make-signoff-6
-   * - ``cfg_clk`` flops, flat
-     - 417.6 to 431.0
+     - 38.2
+     - make-signoff-14
+   * - ``cfg_clk`` flops (149), flat
+     - 450.3 to 452.6
      - not timed
-     - 247.3 to 258.8
-     - make-signoff-6
+     - 266.7 to 269.0
+     - make-signoff-14
 
 The limits are 600 ps of insertion, 710 ps through the ``cfg_clk`` divider and
 100 ps of skew across the hierarchy (see the specification, section Clocks and
@@ -192,8 +196,9 @@ constraints of each mode are in the hand-off.
 In scan shift (``core_clk`` at 10 ns) every port gets 5 ns outside. The
 ``pmu_pwr_ack`` input is timed as a synchronous input on ``core_clk``, so the
 PMU must launch it from ``core_clk`` or bring it into that domain first. The
-worst setup slack of the top in sign-off is +46.3 ps at SS and the worst hold
-slack +5.5 ps at FF (make-signoff-6).
+worst setup slack of the top in sign-off is +90.1 ps at SS at 800 MHz and
++14.3 ps at 900 MHz, and the worst hold slack +3.1 ps at FF at both grades
+(make-signoff-14).
 
 Resets
 ------
@@ -214,15 +219,20 @@ Later each can be pulsed alone:
    * - ``core_rst_n``
      - the coding engine, every tile, the spine, merger, registers and the
        power-state controller
-     - ``syn_ready`` low, ``cfg_clk`` paused and ``pmu_pwr_req`` low, while
-       bursts already issued on AXI4 are finished with strobes low
+     - ``syn_ready`` low, ``cfg_phase`` low (no ``cfg_clk`` edge; ``cfg_irq``
+       low from the first edge after) and ``pmu_pwr_req`` low, while bursts
+       already issued on AXI4 are finished with strobes low
    * - ``cfg_rst_n``
      - the AXI4-Lite handshake, its read data and ``cfg_irq``
-     - the register port's ready and valid outputs low; a running slice, its
-       events and the power state survive
+     - the register port's ready and valid outputs low at every ``cfg_clk``
+       edge until the port leaves its reset, also after a core reset held
+       with it and at power-on; a running slice, its events and the power
+       state survive
    * - ``axi_rst_n``
-     - the AXI4 writer's record of issued bursts
-     - must go with the NoC's own reset, or with ``core_rst_n`` at power-on
+     - the AXI4 writer's channels and its count of outstanding bursts
+     - must go with the NoC's own reset, or with ``core_rst_n`` at power-on;
+       the bursts in flight are dropped without an event, and the rest of
+       the slice is written and ends with ``slice_done``
 
 The full outcome of each reset is in the interface, section Clocks and resets.
 The PMU must not be reset with the block.
@@ -277,17 +287,18 @@ Isolation
 Every output bit of each north tile, 408 in all, passes through an AND clamp
 (``cabac_iso_and``) in the spine before it reaches any always-on cell. The
 clamps are on VDD and hold their outputs at 0 while the row is off or in
-transition. Scan mode forces them open. In top-route-5 all 408 outputs reach
-their clamp directly, with no buffer between, because the clamps and the nets
-into them are kept from timing repair. The north tiles' inputs come from the
+transition. Scan mode forces them open. All 408 outputs reach their clamp
+directly, with no buffer between, because the clamps and the nets into them
+are kept from timing repair from the floorplan on. The north tiles' inputs come from the
 always-on domain and need no isolation, and no clock leaves the north domain.
 
 The clamps are ordinary cells of the RTL, so the UPF gives the north outputs
 no isolation strategy and no tool adds cells for them. A power-aware check that
 knows isolation only by its library cells will list the 408 outputs as
 crossings without isolation. The UPF was read by the router and held against
-the routed top (top-upf-5): ``PD_NORTH`` holds the four north tiles on
-``VDD_SW``, and ``PD_AON`` every other instance on VDD.
+the routed top (``make upf-check`` in make-signoff-14): ``PD_NORTH`` holds the
+four north tiles on ``VDD_SW``, and ``PD_AON`` every other instance (161,476)
+on VDD.
 
 Scan
 ----
@@ -311,17 +322,18 @@ The tester must:
    * - chains
      - flops
      - run
-   * - 16 at the top
-     - 2,753 or 2,754 each
-     - top-scan-5
+   * - 16 at the top, tiles' chains included
+     - 2,758 or 2,759 each
+     - make-signoff-14
    * - 4 in each tile
      - 981 each
-     - top-scan-5
+     - make-signoff-14
 
-The scan flops have only an inverting output, so each chain inverts once for
-every flop on it: a chain of 2,753 flops inverts and one of 2,754 does not.
+The scan flops have only an inverting output, and the chains also pass
+inverting buffers and one clamp each, so the tracer gives each chain's
+polarity: the two chains of 2,759 flops invert, the others do not.
 Every chain was traced through both routed netlists and flushed in
-simulation without delays (top-scan-5). Capture was not simulated, and the
+simulation without delays (``make scan-flush`` in make-signoff-14). Capture was not simulated, and the
 shift mode's timing comes from sign-off and flat timing only.
 
 Bumps and drop
@@ -336,56 +348,52 @@ comment lines. The current map holds 14 VDD, 9 ``VDD_SW`` and 22 VSS bumps.
 
 The requirements allow 3% of static drop at 1.25 times the workload's power,
 which is 2.4% at the workload's power. The top's share is 2.1% and the tile's
-0.3%, and the two add. The tile's own drop is 0.26% on VDD and 0.27% on VSS
-(make-signoff-6).
+0.3%, and the two add. The tile's own drop is 0.147% on VDD and 0.123% on VSS
+at 800 MHz, 0.165% and 0.139% at 900 MHz (make-signoff-14).
 
 Every drop figure below is an estimate, because each tile counts at its own
-run's 17.1 mW, of which 12.0 mW is the SRAM power of the analysis (3 mW for
-each 256x64 and 2 mW for each 128x64, tile-signoff-4). Sign-off takes every
+run's 17.12 mW (19.25 mW at 900 MHz), of which 12.0 mW is the SRAM power of
+the analysis (3 mW for each 256x64 and 2 mW for each 128x64). Sign-off takes every
 supply as on and counts every tile copy at its own run's power. With the
 north row off, the ``VDD_SW`` figure therefore stands for no real state, and
 the VSS figure still carries the north tiles and so reads high.
 
-.. list-table:: Static drop with all tiles on (top-bumps-1)
+.. list-table:: Static drop with all tiles on (make-signoff-14, estimates)
    :header-rows: 1
 
    * - rail
-     - worst drop (estimate)
-     - place (estimate)
-     - rail power (estimate)
-     - limit
-     - earlier bump map, top-signoff-4
-   * - VDD
-     - 1.39% (9.76 mV)
-     - ``u_tile_s0``
-     - 85.7 mW
-     - 2.1%
-     - 0.93% (6.51 mV) at ``u_tile_s0``, 85.7 mW
-   * - ``VDD_SW``
-     - 1.57% (11.0 mV)
-     - ``u_tile_n0``
-     - 68.4 mW
-     - 2.1%
-     - 1.29% (9.03 mV) at ``u_tile_n0``, 68.4 mW
-   * - VSS
-     - 1.73% (12.1 mV)
-     - ``u_tile_s3``
-     - 154 mW
-     - 2.1%
-     - 1.44% (10.05 mV) at ``u_tile_s1``, 154 mW
-
-.. list-table:: Static drop with the north row off (top-north-off-1)
-   :header-rows: 1
-
-   * - rail
-     - worst drop (estimate)
-     - place (estimate)
-     - rail power (estimate)
+     - 800 MHz
+     - 900 MHz
+     - place of the worst drop
      - limit
    * - VDD
      - 1.39% (9.73 mV)
+     - 1.56% (10.9 mV)
      - ``u_tile_s0``
-     - 84.7 mW
+     - 2.1%
+   * - ``VDD_SW``
+     - 1.57% (11.0 mV)
+     - 1.77% (12.4 mV)
+     - ``u_tile_n0``
+     - 2.1%
+   * - VSS
+     - 1.73% (12.1 mV)
+     - 1.94% (13.6 mV)
+     - ``u_tile_s3``
+     - 2.1%
+
+.. list-table:: Static drop with the north row off (make-signoff-14, estimates)
+   :header-rows: 1
+
+   * - rail
+     - 800 MHz
+     - 900 MHz
+     - place of the worst drop
+     - limit
+   * - VDD
+     - 1.39% (9.7 mV)
+     - 1.56% (10.9 mV)
+     - ``u_tile_s0``
      - 2.1%
    * - ``VDD_SW``
      - no real state
@@ -394,8 +402,8 @@ the VSS figure still carries the north tiles and so reads high.
      - 2.1%
    * - VSS
      - 1.72% (12.1 mV), high
+     - 1.94% (13.6 mV), high
      - ``u_tile_s3``
-     - 153 mW
      - 2.1%
 
 The earlier figures are from the 85 bumps of the first map, with 81 feed
@@ -477,7 +485,8 @@ The caveats of the views:
 - There is no timing model of the whole block. It is timed from its netlist
   and parasitics with the tile's views, as sign-off does, or flat with the
   tile's netlist and parasitics read for each copy, which passes in every mode
-  at SS, TT and FF (make-signoff-6: +8.1 ps of setup, +5.5 ps of hold). Flat
+  at SS, TT and FF (make-signoff-14: +83.8 ps of setup and +2.8 ps of hold at
+  800 MHz, +12.8 and +2.8 ps at 900 MHz). Flat
   timing has no crosstalk.
 - The block's netlist and parasitics are sign-off's own, extracted from the
   DEF that it judged. One set of RC rules serves every corner, so the three
@@ -486,17 +495,17 @@ The caveats of the views:
 - The SRAMs have a typical timing view only, which serves the slow, typical
   and fast corners, and the constraints derate them by 10% instead of 5%.
 - The SRAMs' power is the analysis figure (3 mW for a 256x64, 2 mW for a
-  128x64), so every power and drop figure is an estimate: 17.1 mW for a tile
-  and 153.6 mW for the block at the workload (make-signoff-6).
+  128x64), so every power and drop figure is an estimate: 17.12 mW for a tile
+  and 153.7 mW for the block at the workload at 800 MHz, 19.25 and 172.8 mW
+  at 900 MHz (make-signoff-14).
   The activity comes from a simulation without cell delays, so glitch power
   is left out.
 - Both GDS files place the SRAMs without their layout, as the kit's SRAMs are
   abstracts. The chip's SRAM layouts must be merged in.
-- The DRC deck samples windows. On release 1.1 it ran on 219 of the top's
-  1,092 windows and 36 of the tile's 100 (make-signoff-6). Other draws passed
-  on release 1.0's layouts (top-drc-2, top-drc-3, tile-drc-2), which differ
-  from 1.1's in their hold cells. The rest of each die was not
-  checked. Markers in the 15 rules that the kit's own blocks break too are not
+- The DRC deck samples windows. On release 1.4 it ran on 219 of the top's
+  1,092 windows and 36 of the tile's 100 (make-signoff-14). Other draws passed
+  on release 1.0's layouts (top-drc-2, top-drc-3, tile-drc-2). The rest of
+  each die was not checked. Markers in the 15 rules that the kit's own blocks break too are not
   judged.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and found no open or short, and extracted no device. The tiles
@@ -536,10 +545,11 @@ detailed placement, and every later stage's report shows their places and
 connections unchanged (``make check-spares``), so a change can count on where
 they stand. Release 1.2.1 made one such change on release 1.2 (``AXI_ERR`` and
 the ID, run record eco-1.2.1), which release 1.3 folds into the RTL. Its
-scripts stay as the method for the next change on release 1.3's layout; they
-last ran at tag ``v1.2.1`` (make-signoff-10), where ``eco/`` and the
-configurations ``gisors_cabac_eco`` and ``gisors_cabac_eco_north_off`` show a
-complete change. The next change gives them:
+scripts stay as the method for the next change on the current layout; they
+last ran at tag ``v1.2.1`` (make-signoff-10). That change's own files (patch,
+delta logic, make include and sign-off configurations) are kept in
+``eco/release-1.2.1``, outside the build and CI, and run as they stand at
+commit d347961. The next change gives the method:
 
 - a patch of ``rtl/`` and ``tb/`` (``ECO_PATCH``), which ``make eco-src``
   applies to a copy in ``build/gisors_cabac_eco/src`` and ``make eco-synth``
@@ -597,6 +607,16 @@ targets with the bump map, the scan flush, the header write, the power intent
 check, each check's planted fault, the hand-off views and the hand-off SDC
 check. All 15 steps passed. The tiles' SRAMs are clocked about 85 ps ahead of
 the flops at SS on purpose, so the skew figures count the flops.
+
+Release 1.4 was built and judged by one ``make signoff`` in a fresh clone of
+commit e25ca2b (make-signoff-14), with the same steps as release 1.3's:
+the sign-off command whole at 800 MHz at both levels and with the north row
+off, for timing, power and drop at 900 MHz, and our own checks at both
+grades. 22 of 24 steps passed in 83 minutes; the two that failed,
+``check-tile-budgets`` and ``check-targets-final``, are the block's listed
+misses (the tile's port budgets and its utilization). The tile's layout is release 1.3's, byte for byte. Its
+figures are those of this page. Release 1.3 was judged the same way
+(make-signoff-12).
 
 Release 1.2.1 was built and judged by one ``make signoff`` in a fresh clone
 of commit d347961 (make-signoff-10): release 1.2's 15 steps on layouts equal

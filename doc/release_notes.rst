@@ -24,6 +24,8 @@ from our flat timing over both levels.
      - 1.2.1 (ECO)
      - 1.3 at 800 MHz
      - 1.3 at 900 MHz
+     - 1.4 at 800 MHz
+     - 1.4 at 900 MHz
    * - run
      - make-signoff-3
      - make-signoff-6, make-signoff-7
@@ -31,6 +33,8 @@ from our flat timing over both levels.
      - make-signoff-10, eco-1.2.1
      - make-signoff-12
      - make-signoff-12
+     - make-signoff-14
+     - make-signoff-14
    * - tile setup and hold
      - +35.0 and +8.4 ps
      - +52.8 and +4.7 ps
@@ -38,6 +42,8 @@ from our flat timing over both levels.
      - the tile of 1.2
      - +161.5 and +7.3 ps
      - +47.5 and +7.3 ps
+     - the tile of 1.3
+     - the tile of 1.3
    * - top setup and hold
      - +60.3 and +8.1 ps
      - +46.3 and +5.5 ps
@@ -45,6 +51,8 @@ from our flat timing over both levels.
      - +65.9 and +6.0 ps
      - +99.8 and +5.8 ps
      - +29.8 and +5.8 ps
+     - +90.1 and +3.1 ps
+     - +14.3 and +3.1 ps
    * - flat setup and hold
      - +24.5 and +8.0 ps
      - +8.1 and +5.5 ps
@@ -52,12 +60,16 @@ from our flat timing over both levels.
      - +66.4 and +5.4 ps
      - +96.8 and +5.9 ps
      - +26.8 and +5.9 ps
+     - +83.8 and +2.8 ps
+     - +12.8 and +2.8 ps
    * - hold-repair cells, tile and top
      - 3,000 and 5,697
      - 208 and 1,070
      - 212 and 961
      - as 1.2
      - 257 and 546 (post-route ECO)
+     - the same
+     - 257 and 734 (post-route ECO)
      - the same
    * - cells as placed, both levels
      - 232,156
@@ -66,11 +78,15 @@ from our flat timing over both levels.
      - as 1.2
      - 212,599
      - the same
+     - 212,643
+     - the same
    * - spare cells, tile and top
      - none
      - none
      - 207 and 644
      - 83 of the top's used
+     - 207 and 644, fixed
+     - the same
      - 207 and 644, fixed
      - the same
    * - tile drop, VDD and VSS (share 0.3%)
@@ -80,11 +96,15 @@ from our flat timing over both levels.
      - the tile of 1.2
      - 0.147% and 0.123%
      - 0.165% and 0.139%
+     - the tile of 1.3
+     - the tile of 1.3
    * - top drop, worst rail (share 2.1%)
      - not kept
      - VSS 1.72%
      - VSS 1.73%
      - VSS 1.73%
+     - VSS 1.73%
+     - VSS 1.94%
      - VSS 1.73%
      - VSS 1.94%
    * - power at the workload, block
@@ -94,6 +114,46 @@ from our flat timing over both levels.
      - 153.9 mW
      - 153.6 mW
      - 172.7 mW
+     - 153.7 mW
+     - 172.8 mW
+
+Release 1.4
+-----------
+
+Release 1.4 mends four faults in release 1.3's top, each with a test that
+failed on 1.3's RTL and passes now (run record faults-1), and lays out the top
+again once at both grades; the tile's RTL and layout are release 1.3's.
+
+- Register port: a reset of core and cfg together, a cfg reset inside a core
+  reset, and power-on left stale ``bvalid``, ``rvalid`` and readys at the
+  first ``cfg_clk`` edge after the release, and ``cfg_irq`` stayed high at
+  the first edge after a core reset. The divider gate now passes
+  ``core_clk`` while the core reset acts, with ``cfg_phase`` low, so the
+  port's reset and ``cfg_irq`` act on those edges.
+- AXI4 write order: W beats no longer wait for ``awready``; the W side keeps
+  its own records of issued bursts.
+- AXI4 reset in mid-slice: it clears the channels alone and drops the bursts
+  in flight, whose beats are still taken from the merger; the rest of the
+  slice is written and it ends with ``slice_done``.
+- One-tile slice header: no sh_entry_offset_len_minus1; the stop bit follows
+  the prefix.
+
+The floorplan check now divides the tile's cells and SRAMs by its core and
+requires every chain at the placed stage; the placed tile reads 59.5%
+against 54 +- 3%, a listed miss. The tile's port budgets are missed by up to
+203.9 ps (``ctl_start`` at 900 MHz), a listed miss. Hold at FF is +3.1 ps at
+the top and +2.8 ps flat. Pins, bumps and the outline are release 1.2's.
+The header write keeps its 10-cycle rule (2 cycles at worst over 21 slices)
+and the throughput figures are unchanged (0.9985 and 7.9946 bins a cycle).
+
+Release 1.4 is commit e25ca2b, tagged ``v1.4``. A fresh clone of it ran
+``make signoff`` at twelve sign-off cores in 83 minutes (make-signoff-14): 22
+of 24 steps passed, and the two that failed are the listed misses (the tile's
+port budgets and its utilization). Its layouts equal those that the working
+build judged and recorded (record-1.4). The tile's 800 MHz run ends OPEN on
+its mutant score alone, the top's on ``levels`` alone, and the 900 MHz runs
+PARTIAL with every check they ran passing. CI on fe41f2a passed 11 of 12
+steps (ci-16), ``ci-targets`` failing on the tile's utilization.
 
 Release 1.3
 -----------
@@ -134,10 +194,11 @@ of 24 steps passed, with layouts equal byte for byte to those that the working
 build judged and recorded (record-1.3b). The tile's 800 MHz run ends OPEN on
 its mutant score alone, the top's on ``levels`` alone, and the three 900 MHz
 runs PARTIAL with every check they ran passing. Our check of the tile's port
-budgets against the top's paths failed: the top takes up to 65 ps more than
-the budgets outside ``rst_n``, ``syn_data``, ``ctx_init_data``, ``ctl_start``
-and ``ctl_length``, since the budgets bind the tile but not the top's
-placement. Timing is met at both levels and flat at both grades. CI passes on
+budgets against the top's paths failed, since the budgets bind the tile but
+not the top's placement: worst ``ctl_start``, 714.7 ps outside the tile
+against 625 ps at 800 MHz and 600 ps at 900 MHz (89.7 and 114.7 ps over), then
+``rst_n`` 845.0 ps against 780 ps, ``ctl_length`` 588.2 ps against 556 ps at
+900 MHz, ``syn_data`` 782.1 ps and ``ctx_init_data`` 781.0 ps against 780 ps. Timing is met at both levels and flat at both grades. CI passes on
 3a63c3d (ci-14); on cc8866b it failed on a unit test and a rule that later
 commits mend (ci-13).
 

@@ -771,13 +771,13 @@ not depend on the grade.
    * - ports
      - 800 MHz
      - 900 MHz
-     - the top's largest share on release 1.3's layouts
+     - the top's largest share on release 1.4's layouts
      - reason
    * - ``syn_valid``, ``syn_data``, ``rst_n``, ``ctx_init_*``, ``scan_in``
        (``SPINE_IN_PS``)
      - 780
      - 780
-     - 845.0 (``rst_n``), 782.1 (``syn_data``), 781.0 (``ctx_init_data``), 715.0 (``scan_in``)
+     - 773.9 (``syn_data``), 758.6 (``ctx_init_data``), 694.6 (``scan_in``), 693.6 (``rst_n``)
      - they come from across the spine: the spine's slice registers, the
        power controller, the context-init unit that serves all eight tiles,
        and the top's chains, stitched by place
@@ -785,19 +785,19 @@ not depend on the grade.
        (``SPINE_OUT_PS``)
      - 850
      - 850
-     - 823.5 (``syn_ready``)
+     - 859.6 (``syn_ready``), 789.0 (``sub_valid``)
      - ``syn_ready`` enables the 40-odd registers of its stream's slice, and
        the substream outputs go to the merger's capture
    * - other inputs: ``sub_ready``, ``ctl_start`` (``PORT_IN_PS``)
      - 625
      - 600
-     - 714.7 (``ctl_start``), 489.0 (``sub_ready``)
+     - 803.9 (``ctl_start``), 480.5 (``sub_ready``)
      - the top registers the other end near the tile; at 900 MHz the largest
        share (``ctl_start``) left too little of half the cycle
    * - other outputs: ``ctl_*``, ``scan_out`` (``PORT_OUT_PS``)
      - 625
      - 556
-     - 588.2 (``ctl_length``)
+     - 567.4 (``ctl_done``), 550.5 (``ctl_length``)
      - the top registers the other end beside the tile: half the cycle
 
 The shares are counted from the tile's mean register clock arrival, as the
@@ -813,10 +813,15 @@ on the first 900 MHz layout, where ``ctx_init_*`` and ``scan_in`` took at most
 spine group. The same layout serves both grades, so the spine budgets are the
 same picoseconds at 800 MHz.
 
-The budgets do not yet hold on release 1.3's layouts: the top's paths into
-``rst_n``, ``syn_data``, ``ctx_init_data`` and ``ctl_start`` and out of
-``ctl_length`` take up to 65 ps more than their group's budget (the table), so
-``make check-tile-budgets`` fails, an open item. Timing itself is met at both
+The budgets do not hold on release 1.4's layouts (make-signoff-14), and ``make
+check-tile-budgets`` fails, an open item listed in ``signoff/pending``
+(``tile_port_budgets``): the top's path into ``ctl_start`` takes 803.9 ps
+outside the tile, 178.9 ps over 625 ps at 800 MHz and 203.9 ps over 600 ps at
+900 MHz; the one out of ``syn_ready`` 859.6 ps, 9.6 ps over 850 ps at both
+grades; and the one out of ``ctl_done`` 567.4 ps, 11.4 ps over 556 ps at
+900 MHz. On release 1.3's layouts the worst was also ``ctl_start``, at 714.7
+ps (89.7 and 114.7 ps over), with ``rst_n`` at 845.0 ps (65.0 ps over 780 ps)
+and ``ctl_length`` at 588.2 ps (32.2 ps over 556 ps). Timing itself is met at both
 levels and flat at both grades, because the tile's side of these ports is a
 short path to or from an edge register. The cause is that the budgets bind
 only the tile: the top is timed whole on the tile's views, so its placement
@@ -876,9 +881,13 @@ Power, and the targets of Gisors-CABAC).
 Floorplan
 ---------
 
-Tile. The core is sized at 54% utilization of the synthesized area, SRAMs
+Tile. The core was sized at 54% utilization of the synthesized area, SRAMs
 included, and is square. It was 88.7 um at the first placement and measures
-94.106 um at RTL freeze. All pins sit on the
+94.106 um at RTL freeze, which is the largest tile (8,856 um2). Scan, timing
+repair and the 900 MHz synthesis grew the cells after that: placed, the cells
+and SRAMs fill 59.5% of the core (92.07 by 91.80 um between the rows' edges,
+make-signoff-14), outside the 54 +- 3% target. ``make check-targets`` fails on
+it, a miss listed in ``signoff/pending``. All pins sit on the
 bottom edge on M5. That edge faces the spine, and the south row is placed
 mirrored (MX). The input FIFO stands at the west end of that edge with the
 context SRAMs above it, and the two substream SRAMs stand at the east end.

@@ -19,7 +19,7 @@ module cabac_cfg_clock (
 
   logic [1:0] cfg_edges;
 
-  // Phase register, held low in a core reset so cfg_clk pauses low
+  // Phase register, held low in a core reset: no cycle then ends on a cfg_clk edge
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cfg_phase <= 1'b0;

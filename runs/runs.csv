@@ -135,3 +135,8 @@ ci-13,2026-12-22,cc8866b,both,ci,,,,,,,,make ci at five jobs from an empty build
 ci-14,2026-12-22,3a63c3d,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME beside make-signoff-12: 12 of 12 in 13:01
 make-signoff-12,2026-12-22,cc8866b,both,make signoff,29.8,,5.8,0,0,,212599,release 1.3 (tag v1.3): make signoff in a fresh clone with an empty HOME at twelve sign-off cores: 23 of 24 steps in 80 min; check-tile-budgets failed (listed); 800 MHz tile OPEN on mutants and top OPEN on levels; 900 MHz runs PARTIAL with every check run passing; DEFs equal record-1.3b's
 ci-15,2026-12-22,63822ad,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME: 12 of 12 in 11:13
+faults-1,2026-12-23,b3a8c68,top,unit and model tests,,,,,,,,the four faults' tests on release 1.3's RTL (d2d5cc6) and on the mended RTL: tb_top_regs 19 of 372 checks failed before and 357 of 357 passed after (also from random power-up); merger one_tile w_first axi_reset failed before and pass after at eight and two bypass lanes; model test_header_one_tile 04 10 before and 80 after
+record-1.4,2026-12-23,b3a8c68,both,signoff --record,14.3,,3.1,0,0,,212643,"sign-off of the new top layout (tile layout as 1.3's) with --record in the working build (figures in runs/signoff.csv of cc91d94): cabac_tile OPEN (mutants) +161.5/+7.3 ps 17.12 mW; gisors_cabac OPEN (levels) +90.1/+3.1 ps 153.7 mW; cabac_tile_900 PARTIAL +47.5/+7.3 ps 19.25 mW; gisors_cabac_900 PARTIAL +14.3/+3.1 ps 172.8 mW; flat +83.8/+2.8 (800) +12.8/+2.8 (900); fourstate failed on a stale register list (fe41f2a mends it); tile budgets: ctl_start 803.9 ps outside the tile"
+make-signoff-13,2026-12-23,56f0a52,both,make signoff,,,,,,,,fresh clone stopped after its first steps: the four-state register list of that commit was stale (fourstate failed in record-1.4); no figures kept
+ci-16,2026-12-23,fe41f2a,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME: 11 of 12 in 13:48; ci-targets failed on the listed tile utilization (59.5% of the core)
+make-signoff-14,2026-12-23,e25ca2b,both,make signoff,14.3,,3.1,0,0,,212643,release 1.4 (tag v1.4): make signoff in a fresh clone with an empty HOME at twelve sign-off cores: 22 of 24 steps in 83 min; check-tile-budgets and check-targets-final failed on the listed misses (ctl_start 803.9 ps outside the tile; tile utilization 59.5%); 800 MHz tile OPEN on mutants and top OPEN on levels; 900 MHz runs PARTIAL with every check run passing; DEFs equal record-1.4's and the tile's release 1.3's
