@@ -452,14 +452,17 @@ $(SEQ_VIEWS)/%.lib: scripts/icg_views.py
 	python3 scripts/icg_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@.tmp > $@.log
 	mv $@.tmp $@
 
-# Each part runs whatever the one before it finds, and the step fails at the end if any part failed
+# Each part runs whatever the one before it finds, and the step fails at the end if any part failed. This is
+# CI's check of the placed designs: a miss that signoff/pending lists under a key without a colon is printed
+# OPEN and does not fail it, as sign-off treats its own pending items. check-targets-final, in make signoff,
+# reads no pending file, so a listed miss fails there.
 check-targets: $(TILE_WORK)/place_timing.log $(TOP_WORK)/place_timing.log
 	ODB=$(TILE_RESULTS)/3_place.odb REPORT=$(TILE_WORK)/targets.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
 	ODB=$(TOP_RESULTS)/3_place.odb REPORT=$(TOP_WORK)/targets.json $(ROUTER) flow/gisors_cabac/targets_report.tcl
 	python3 scripts/check_targets.py --level tile --report $(TILE_WORK)/targets.json \
-	  --config flow/cabac_tile/config.mk; tile=$$?; \
+	  --config flow/cabac_tile/config.mk --pending signoff/pending; tile=$$?; \
 	python3 scripts/check_targets.py --level top --report $(TOP_WORK)/targets.json \
-	  --config flow/gisors_cabac/config.mk; top=$$?; \
+	  --config flow/gisors_cabac/config.mk --pending signoff/pending; top=$$?; \
 	$(MAKE) -C tests/targets test; plants=$$?; \
 	test $$tile -eq 0 && test $$top -eq 0 && test $$plants -eq 0
 

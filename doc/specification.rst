@@ -886,8 +886,9 @@ included, and is square. It was 88.7 um at the first placement and measures
 94.106 um at RTL freeze, which is the largest tile (8,856 um2). Scan, timing
 repair and the 900 MHz synthesis grew the cells after that: placed, the cells
 and SRAMs fill 59.5% of the core (92.07 by 91.80 um between the rows' edges,
-make-signoff-14), outside the 54 +- 3% target. ``make check-targets`` fails on
-it, a miss listed in ``signoff/pending``. All pins sit on the
+make-signoff-14), outside the 54 +- 3% target: a miss listed in
+``signoff/pending``, on which ``make check-targets-final`` fails (CI's ``make
+check-targets`` prints it OPEN). All pins sit on the
 bottom edge on M5. That edge faces the spine, and the south row is placed
 mirrored (MX). The input FIFO stands at the west end of that edge with the
 context SRAMs above it, and the two substream SRAMs stand at the east end.

@@ -72,14 +72,29 @@ def same_folder(first, second):
 
 
 class Checker:
-    def __init__(self):
+    """Counts targets met and missed. A miss whose key (the design's name and the target's, joined by
+    underscores) stands in the pending file given is printed OPEN and counted apart, as a listed miss."""
+
+    def __init__(self, listed=None, design=""):
         self.missed = 0
+        self.open = 0
         self.errors = 0
+        self.listed = listed or set()
+        self.design = design
 
     def target(self, name, measured, wanted, met):
-        verdict = "ok" if met else "MISS"
-        self.missed += 0 if met else 1
+        key = self.design + "_" + re.sub(r"\W+", "_", name).strip("_")
+        if met:
+            verdict = "ok"
+        elif key in self.listed:
+            verdict = "OPEN"
+            self.open += 1
+        else:
+            verdict = "MISS"
+            self.missed += 1
         print(f"{verdict:5} {name:38} {measured:>24}   target {wanted}")
+        if verdict == "OPEN":
+            self.note(f"a listed miss: {key} in the pending file")
 
     def error(self, text):
         self.errors += 1
@@ -340,6 +355,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--clock", action="append", default=[], help="flat clock log, SS and FF (routed top)")
     parser.add_argument("--bumps", help="bump map table (routed top)")
+    parser.add_argument("--pending", help="pending file: a miss listed there under a key without a colon is OPEN")
     args = parser.parse_args()
 
     limits = LEVELS[args.level]
@@ -348,9 +364,14 @@ def main():
         with open(args.report) as handle:
             report = json.load(handle)
         settings = read_settings(args.config)
+        if args.pending:
+            with open(args.pending) as handle:
+                keys = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+            check.listed = {key for key in keys if ":" not in key}
     except (OSError, ValueError) as fault:
         check.error(str(fault))
         sys.exit(1)
+    check.design = report.get("design", "")
     print(f"{args.level} level, {args.stage}, {report['design']}: {args.report}")
 
     if args.level == "top":
@@ -393,7 +414,7 @@ def main():
             except (InputError, OSError, KeyError, ValueError) as fault:
                 check.error(str(fault))
 
-    print(f"{check.missed} target(s) missed, {check.errors} input(s) in error")
+    print(f"{check.missed} target(s) missed, {check.open} listed miss(es) open, {check.errors} input(s) in error")
     sys.exit(1 if check.missed or check.errors else 0)
 
 

@@ -24,6 +24,12 @@ placed:
 	grep '^MISS  utilization  *59.5 %' $(OUT)/tile_utilization.txt
 	grep '^MISS  scan chains  *0 ' $(OUT)/tile_chains.txt
 	grep 'no core area in the report' $(OUT)/tile_core.txt
+	python3 $(ROOT)/scripts/check_targets.py --level tile --report $(OUT)/tile_utilization.json \
+	  --config $(ROOT)/flow/cabac_tile/config.mk --pending pending_utilization > $(OUT)/tile_utilization_listed.txt
+	grep '^OPEN  utilization  *59.5 %' $(OUT)/tile_utilization_listed.txt
+	! python3 $(ROOT)/scripts/check_targets.py --level tile --report $(OUT)/tile_chains.json \
+	  --config $(ROOT)/flow/cabac_tile/config.mk --pending pending_utilization > $(OUT)/tile_chains_listed.txt
+	grep '^MISS  scan chains  *0 ' $(OUT)/tile_chains_listed.txt
 
 # Vt share, routing layers, flat clock arrival and the bump map, each with its faults
 routed:
