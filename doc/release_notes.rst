@@ -153,7 +153,9 @@ port budgets and its utilization). Its layouts equal those that the working
 build judged and recorded (record-1.4). The tile's 800 MHz run ends OPEN on
 its mutant score alone, the top's on ``levels`` alone, and the 900 MHz runs
 PARTIAL with every check they ran passing. CI on fe41f2a passed 11 of 12
-steps (ci-16), ``ci-targets`` failing on the tile's utilization.
+steps (ci-16), ``ci-targets`` failing on the tile's utilization; from 6c4b6b1
+on, CI's target check prints that listed miss OPEN, and CI passed 12 of 12
+(ci-17).
 
 Release 1.3
 -----------

@@ -140,3 +140,4 @@ record-1.4,2026-12-23,b3a8c68,both,signoff --record,14.3,,3.1,0,0,,212643,"sign-
 make-signoff-13,2026-12-23,56f0a52,both,make signoff,,,,,,,,fresh clone stopped after its first steps: the four-state register list of that commit was stale (fourstate failed in record-1.4); no figures kept
 ci-16,2026-12-23,fe41f2a,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME: 11 of 12 in 13:48; ci-targets failed on the listed tile utilization (59.5% of the core)
 make-signoff-14,2026-12-23,e25ca2b,both,make signoff,14.3,,3.1,0,0,,212643,release 1.4 (tag v1.4): make signoff in a fresh clone with an empty HOME at twelve sign-off cores: 22 of 24 steps in 83 min; check-tile-budgets and check-targets-final failed on the listed misses (ctl_start 803.9 ps outside the tile; tile utilization 59.5%); 800 MHz tile OPEN on mutants and top OPEN on levels; 900 MHz runs PARTIAL with every check run passing; DEFs equal record-1.4's and the tile's release 1.3's
+ci-17,2026-12-23,6c4b6b1,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME: 12 of 12 in 11:44; ci-targets prints the listed tile utilization OPEN
