@@ -192,9 +192,10 @@ row (always on), tiles 4 to 7 the north row (switched).
        stitched after placement
 
 AXI4 IDs: header writes use ID 8, substream writes of tile k use ID k. Every
-burst is INCR with 16-byte beats. A substream burst has at most 4 beats and
-ends at a 64-byte boundary as built (``BYPASS_LANES`` above 6, two read lanes),
-and at most 8 beats ending at a 128-byte boundary with one read lane. The
+burst is INCR with 16-byte beats. A substream burst lies inside one aligned
+64-byte block (at most 4 beats) as built (``BYPASS_LANES`` above 6, two read
+lanes), and inside one aligned 128-byte block (at most 8 beats) with one read
+lane. The
 header burst has 32 beats, and no burst crosses a 4 KB boundary. A burst's W beats may start before its AW is accepted (AMBA AXI4,
 write transaction dependencies); bursts' beats follow in AW order. ``bresp`` other than OKAY sets the ``axi_error`` event; the data is
 not written again.

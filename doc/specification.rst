@@ -528,9 +528,10 @@ We keep no substream data per tile across a switch. When the merger leaves a
 tile in mid-beat, the partial beat is written with strobes on its own bytes,
 and the tile's next burst writes the same beat again with strobes on the rest.
 Per tile we keep only the byte count after emulation prevention, which is
-``SUB_LENGTH``, and the zero-run count. A burst ends at a 128-byte address
-boundary, at a switch and at the end of a substream, so it has at most 8 beats
-and never crosses 4 KB. Bytes at or past ``WIN_SIZE[k]`` get no strobe, and a
+``SUB_LENGTH``, and the zero-run count. A burst ends at a 64-byte address
+boundary with two read lanes (128-byte with one), at a switch and at the end of
+a substream, so it has at most 4 beats (8 with one read lane) and never crosses
+4 KB. Bytes at or past ``WIN_SIZE[k]`` get no strobe, and a
 beat with no strobe is not sent. At the end of each substream the count is
 compared with the tile's ``ctl_length``, and a difference sets
 ``length_mismatch``.
