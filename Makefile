@@ -655,7 +655,7 @@ define tile-budgets
 	  CORNER=ss SRAM_VIEWS=$(abspath build/views) EXTRA_LIBS=$(TILE_ABSTRACT)/cabac_tile_ss.lib OUT=$3 \
 	  FLOW_HOME=$(FLOW_HOME) $(ROUTER) -log $3.log flow/gisors_cabac/tile_budgets.tcl > /dev/null
 	python3 scripts/tile_budgets.py $3.out.json $3.in.json --tile-sdc build/constraints/$2/cabac_tile.func.sdc \
-	  --tile-run build/signoff/$2
+	  --tile-run build/signoff/$2 --table $3.csv
 endef
 
 .PHONY: check-tile-budgets check-tile-budgets-plant tile-budgets-800 tile-budgets-900
@@ -672,7 +672,8 @@ tile-budgets-800:
 tile-budgets-900:
 	$(call tile-budgets,gisors_cabac_900,cabac_tile_900,$(TOP_WORK)/tile_budgets/func_ss_900)
 
-# The same check must fail on a tile SDC whose spine-wide output budget is half the cycle
+# The same check must fail on a tile SDC whose spine-wide output budget is half the cycle, and on a path file
+# whose last report is cut short
 check-tile-budgets-plant: $(TOP_WORK)/final_timing.log
 	mkdir -p build/budgets_plant
 	sed 's/^set SPINE_OUT_PS .*/set SPINE_OUT_PS 556/' build/constraints/cabac_tile_900/cabac_tile.func.sdc \
@@ -681,6 +682,11 @@ check-tile-budgets-plant: $(TOP_WORK)/final_timing.log
 	  $(TOP_WORK)/tile_budgets/func_ss_900.in.json --tile-sdc build/budgets_plant/cabac_tile.func.sdc \
 	  --tile-run build/signoff/cabac_tile_900 > build/budgets_plant/check.txt 2>&1
 	grep -q 'SPINE_OUT_PS: .* [1-9][0-9]* above 556 ps' build/budgets_plant/check.txt
+	head -c -4096 $(TOP_WORK)/tile_budgets/func_ss_900.out.json > build/budgets_plant/cut.out.json
+	! python3 scripts/tile_budgets.py build/budgets_plant/cut.out.json $(TOP_WORK)/tile_budgets/func_ss_900.in.json \
+	  --tile-sdc build/constraints/cabac_tile_900/cabac_tile.func.sdc --tile-run build/signoff/cabac_tile_900 \
+	  > build/budgets_plant/cut.txt 2>&1
+	grep -q 'has a report that does not parse' build/budgets_plant/cut.txt
 
 # The top's pins and bumps are release 1.2's: the table that scripts/pin_table.py made from release 1.2's
 # hand-off LEF and bump map, against this layout's

@@ -16,7 +16,8 @@ tile's mean register clock arrival, which lies the tile's insertion delay after 
 Paths from a tile straight to a port of the top (the scan outputs, chained through the tiles) are left
 out and counted: the top's own port budget times them, on the tile's view. It prints the largest share on
 each side with its path, and how many paths exceed the budget given. A file without paths fails it, and so
-does a share above the budget.
+does a share above the budget. With --table, it also writes each tile port's largest share, by tile copy and
+port (over the port's bits), as CSV.
 """
 import argparse
 import json
@@ -25,11 +26,22 @@ import sys
 
 
 def load(path):
+    """Every report in the file, one after another; text between or after them fails it"""
     with open(path) as handle:
         text = handle.read()
     if '{"checks"' not in text:
         sys.exit(f"tile_budgets: {path} holds no report")
-    checks = json.loads(text[text.index('{"checks"'):])["checks"]
+    decoder = json.JSONDecoder()
+    checks = []
+    position = text.index('{"checks"')
+    while position < len(text):
+        try:
+            report, position = decoder.raw_decode(text, position)
+        except json.JSONDecodeError as error:
+            sys.exit(f"tile_budgets: {path} has a report that does not parse: {error}")
+        checks.extend(report["checks"])
+        while position < len(text) and text[position].isspace():
+            position += 1
     if not checks:
         sys.exit(f"tile_budgets: {path} has no paths")
     return checks
@@ -82,12 +94,29 @@ def insertion_of(run):
     return figures[key] * 1e-9
 
 
+def write_table(path, groups, limits):
+    largest = {}
+    for key, rows in groups.items():
+        for share, start, end in rows:
+            tile_pin = start if key.endswith("OUT_PS") else end
+            tile, pin = tile_pin.split("/")
+            port = re.sub(r"\[\d+\]$", "", pin)
+            if (tile, port) not in largest or share > largest[(tile, port)][0]:
+                largest[(tile, port)] = (share, key)
+    with open(path, "w") as handle:
+        handle.write("# written by scripts/tile_budgets.py --table\n")
+        handle.write("tile,port,group,share_ps,budget_ps\n")
+        for (tile, port), (share, key) in sorted(largest.items()):
+            handle.write(f"{tile},{port},{key},{share * 1e12:.1f},{limits[key] * 1e12:.0f}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("outputs")
     parser.add_argument("inputs")
     parser.add_argument("--tile-sdc", required=True, help="the grade's tile SDC, as scripts/grade_sdc.py writes it")
     parser.add_argument("--tile-run", required=True, help="the grade's tile sign-off run")
+    parser.add_argument("--table", help="CSV of the largest share of each port of each tile copy")
     args = parser.parse_args()
     insertion = insertion_of(args.tile_run)
     limits = budgets(args.tile_sdc)
@@ -108,6 +137,8 @@ def main():
         port = end.split("/")[-1]
         key = "SPINE_IN_PS" if SPINE_INPUTS.match(port) else "PORT_IN_PS"
         groups.setdefault(key, []).append((share, start, end))
+    if args.table:
+        write_table(args.table, groups, limits)
     failed = False
     for key in ("SPINE_IN_PS", "PORT_IN_PS", "SPINE_OUT_PS", "PORT_OUT_PS"):
         if key not in groups:
