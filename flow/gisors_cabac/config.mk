@@ -53,6 +53,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_join.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
+# Each tile's edge band holds the top's registers at its ports, sized for their area at this density
+export BAND_DENSITY = 0.45
 
 # Placement, with the chains stitched once cells have a place
 export PLACE_DENSITY ?= 0.40

@@ -100,7 +100,7 @@ proc north_clamp {tile chain net} {
   lassign [[$tile findITerm "scan_out\[$chain\]"] getAvgXY] found x y
   $clamp setLocation [expr {int($x)}] [expr {int($y)}]
   $clamp setPlacementStatus PLACED
-  set group [$block findGroup "[$tile getName]_clamps"]
+  set group [$block findGroup "[$tile getName]_edge"]
   if {$group ne "NULL"} { $group addInst $clamp }
   set out [odb::dbNet_create $block ${name}_out]
   [$clamp findITerm Y] connect $out
