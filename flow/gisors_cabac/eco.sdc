@@ -15,3 +15,15 @@ set_input_delay {*}$core_outside -min -$input_hold_pad $axi_inputs
 set_input_delay {*}$cfg_outside -min -$input_hold_pad [get_ports -filter {direction == input} s_axil_*]
 set_input_delay {*}$core_outside -min -$input_hold_pad [get_ports pmu_pwr_ack]
 set_input_delay {*}$core_outside -min -$input_hold_pad [get_ports scan_in*]
+
+# Input ports' setup, for the same reason at SS: on the first layout with the tile edge bands sign-off's pin
+# arrived 30 ps later than the one of this stage (498 against 468 ps), and the hold repair here had left the
+# path from m_axi_wready to m_axi_wvalid at +0.2 ps, which sign-off read at -13.6 ps (run record
+# port-bands-1). So the inputs' maximum arrival is taken 40 ps later here, which keeps the repair from
+# spending that margin; sign-off's own constraints keep the budgets.
+set input_setup_pad 40
+set_input_delay {*}$core_outside -max [expr {$SYNTAX_PS + $input_setup_pad}] [get_ports {syn_valid* syn_data*}]
+set_input_delay {*}$core_outside -max [expr {$AXI_PS + $input_setup_pad}] $axi_inputs
+set_input_delay {*}$cfg_outside -max [expr {$AXIL_PS + $input_setup_pad}] [get_ports -filter {direction == input} s_axil_*]
+set_input_delay {*}$core_outside -max [expr {$PMU_PS + $input_setup_pad}] [get_ports pmu_pwr_ack]
+set_input_delay {*}$core_outside -max [expr {$HALF_PS + $input_setup_pad}] [get_ports scan_in*]

@@ -158,7 +158,7 @@ proc own_driver {tile port} {
   [$cell findITerm A] connect $net
   set old [$pin getNet]
   $pin disconnect
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block "[$tile getName]_$port"]
   [$cell findITerm Y] connect $out
   $pin connect $out
   # Buffers and inverters that fed the pin alone go with it
