@@ -434,6 +434,20 @@ than the specification (J5); release 1.4 mends them.
      - medium
      - It divides by the core and requires every chain at both stages.
      - ``tests/targets`` plants; the tile's miss is listed
+   * - K1
+     - The tile's port budgets bound only the tile. The top's registers at
+       the tile ports stood where the top's own logic pulled them (every
+       ``ctl_start`` register by the sequencer, every stream's last slice by
+       the west edge, the tile's reset pin behind a dozen buffers of the
+       reset tree), so a new top layout moved the shares by up to 150 ps:
+       ``ctl_start`` 803.9 ps and ``syn_ready`` 859.6 ps on release 1.4.
+     - high
+     - Each tile's edge band holds the top's registers at its control and
+       syntax ports beside its pins, and the reset pin has a driver of its
+       own (specification, Floorplan); the check reports each output port on
+       its own.
+     - ``make check-tile-budgets`` on make-signoff-15 and make-signoff-16
+       (run record port-bands-1)
 
 Changes to the plan after the review
 ------------------------------------

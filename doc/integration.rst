@@ -2,7 +2,7 @@ Gisors-CABAC integration notes
 ==============================
 
 Gisors-CABAC goes into the 8K encoder chip as one hard block of 419.624 um by
-255.712 um. Release 1.4 comes in two speed grades, 800 MHz and 900 MHz at the
+255.712 um. Release 1.5 comes in two speed grades, 800 MHz and 900 MHz at the
 same corner, from one layout: the hand-off views serve both, and each grade
 has its own set of SDCs (``sdc_800mhz``, ``sdc_900mhz``). Its outline, top
 pins and bump map are release 1.2's, as the committed table
@@ -17,12 +17,13 @@ chip and what we hand over. Ports, registers and coding rules are in the
 Gisors-CABAC interface, and the block's own structure in the Gisors-CABAC
 specification.
 
-Release 1.4 lays out the top again on release 1.3's tile, with the outline,
-tile placement, pins and bumps of release 1.2 (``make check-pins`` holds the
-pins and bumps to the committed table). The clock, timing, scan and drop
-figures below come from make-signoff-14, the fresh-clone ``make signoff`` of
-release 1.4, and from its working-build twin record-1.4, whose layouts are
-the same bytes.
+Release 1.5 lays out the top again on release 1.3's tile, with a band of
+the spine beside each tile for the top's registers at its ports, and with the
+outline, tile placement, pins and bumps of release 1.2 (``make check-pins``
+holds the pins and bumps to the committed table). The clock, timing, scan and
+drop figures below come from make-signoff-16, the fresh-clone ``make
+signoff`` of release 1.5, and from make-signoff-15, which recorded the same
+layouts' sign-off figures; the two runs' layouts are the same bytes.
 
 Outline and placement
 ---------------------
@@ -98,30 +99,30 @@ budgets then hold as written.
      - FF
      - run
    * - mean arrival at the registers on port paths (balance point), sign-off
-     - 459.1
-     - 344.2
-     - 278.3
-     - make-signoff-14
+     - 468.2
+     - 353.1
+     - 287.3
+     - make-signoff-16
    * - mean arrival at the top's flops, flat
-     - 443.7
+     - 453.6
      - not timed
-     - 266.7
-     - make-signoff-14
+     - 276.9
+     - make-signoff-16
    * - all flops of both levels, flat
-     - 412.1 to 460.4
+     - 415.9 to 478.6
      - not timed
-     - 242.1 to 280.3
-     - make-signoff-14
+     - 249.3 to 290.3
+     - make-signoff-16
    * - skew across both levels, flat (flops)
-     - 48.3
+     - 62.7
      - not timed
-     - 38.2
-     - make-signoff-14
+     - 41.0
+     - make-signoff-16
    * - ``cfg_clk`` flops (149), flat
-     - 450.3 to 452.6
+     - 455.6 to 458.2
      - not timed
-     - 266.7 to 269.0
-     - make-signoff-14
+     - 275.8 to 278.1
+     - make-signoff-16
 
 The limits are 600 ps of insertion, 710 ps through the ``cfg_clk`` divider and
 100 ps of skew across the hierarchy (see the specification, section Clocks and
@@ -196,9 +197,9 @@ constraints of each mode are in the hand-off.
 In scan shift (``core_clk`` at 10 ns) every port gets 5 ns outside. The
 ``pmu_pwr_ack`` input is timed as a synchronous input on ``core_clk``, so the
 PMU must launch it from ``core_clk`` or bring it into that domain first. The
-worst setup slack of the top in sign-off is +90.1 ps at SS at 800 MHz and
-+14.3 ps at 900 MHz, and the worst hold slack +3.1 ps at FF at both grades
-(make-signoff-14).
+worst setup slack of the top in sign-off is +103.1 ps at SS at 800 MHz and
++33.1 ps at 900 MHz, and the worst hold slack +5.6 ps at FF at both grades
+(make-signoff-16).
 
 Resets
 ------
@@ -296,8 +297,8 @@ The clamps are ordinary cells of the RTL, so the UPF gives the north outputs
 no isolation strategy and no tool adds cells for them. A power-aware check that
 knows isolation only by its library cells will list the 408 outputs as
 crossings without isolation. The UPF was read by the router and held against
-the routed top (``make upf-check`` in make-signoff-14): ``PD_NORTH`` holds the
-four north tiles on ``VDD_SW``, and ``PD_AON`` every other instance (161,476)
+the routed top (``make upf-check`` in make-signoff-16): ``PD_NORTH`` holds the
+four north tiles on ``VDD_SW``, and ``PD_AON`` every other instance (165,561)
 on VDD.
 
 Scan
@@ -324,16 +325,16 @@ The tester must:
      - run
    * - 16 at the top, tiles' chains included
      - 2,758 or 2,759 each
-     - make-signoff-14
+     - make-signoff-16
    * - 4 in each tile
      - 981 each
-     - make-signoff-14
+     - make-signoff-16
 
 The scan flops have only an inverting output, and the chains also pass
 inverting buffers and one clamp each, so the tracer gives each chain's
 polarity: the two chains of 2,759 flops invert, the others do not.
 Every chain was traced through both routed netlists and flushed in
-simulation without delays (``make scan-flush`` in make-signoff-14). Capture was not simulated, and the
+simulation without delays (``make scan-flush`` in make-signoff-16). Capture was not simulated, and the
 shift mode's timing comes from sign-off and flat timing only.
 
 Bumps and drop
@@ -349,7 +350,7 @@ comment lines. The current map holds 14 VDD, 9 ``VDD_SW`` and 22 VSS bumps.
 The requirements allow 3% of static drop at 1.25 times the workload's power,
 which is 2.4% at the workload's power. The top's share is 2.1% and the tile's
 0.3%, and the two add. The tile's own drop is 0.147% on VDD and 0.123% on VSS
-at 800 MHz, 0.165% and 0.139% at 900 MHz (make-signoff-14).
+at 800 MHz, 0.165% and 0.139% at 900 MHz (make-signoff-16).
 
 Every drop figure below is an estimate, because each tile counts at its own
 run's 17.12 mW (19.25 mW at 900 MHz), of which 12.0 mW is the SRAM power of
@@ -358,7 +359,7 @@ supply as on and counts every tile copy at its own run's power. With the
 north row off, the ``VDD_SW`` figure therefore stands for no real state, and
 the VSS figure still carries the north tiles and so reads high.
 
-.. list-table:: Static drop with all tiles on (make-signoff-14, estimates)
+.. list-table:: Static drop with all tiles on (make-signoff-16, estimates)
    :header-rows: 1
 
    * - rail
@@ -367,8 +368,8 @@ the VSS figure still carries the north tiles and so reads high.
      - place of the worst drop
      - limit
    * - VDD
-     - 1.39% (9.73 mV)
-     - 1.56% (10.9 mV)
+     - 1.38% (9.67 mV)
+     - 1.55% (10.9 mV)
      - ``u_tile_s0``
      - 2.1%
    * - ``VDD_SW``
@@ -377,12 +378,12 @@ the VSS figure still carries the north tiles and so reads high.
      - ``u_tile_n0``
      - 2.1%
    * - VSS
-     - 1.73% (12.1 mV)
-     - 1.94% (13.6 mV)
+     - 1.74% (12.2 mV)
+     - 1.95% (13.7 mV)
      - ``u_tile_s3``
      - 2.1%
 
-.. list-table:: Static drop with the north row off (make-signoff-14, estimates)
+.. list-table:: Static drop with the north row off (make-signoff-16, estimates)
    :header-rows: 1
 
    * - rail
@@ -391,8 +392,8 @@ the VSS figure still carries the north tiles and so reads high.
      - place of the worst drop
      - limit
    * - VDD
-     - 1.39% (9.7 mV)
-     - 1.56% (10.9 mV)
+     - 1.38% (9.6 mV)
+     - 1.55% (10.8 mV)
      - ``u_tile_s0``
      - 2.1%
    * - ``VDD_SW``
@@ -401,8 +402,8 @@ the VSS figure still carries the north tiles and so reads high.
      - no real state
      - 2.1%
    * - VSS
-     - 1.72% (12.1 mV), high
-     - 1.94% (13.6 mV), high
+     - 1.73% (12.1 mV), high
+     - 1.95% (13.6 mV), high
      - ``u_tile_s3``
      - 2.1%
 
@@ -485,8 +486,8 @@ The caveats of the views:
 - There is no timing model of the whole block. It is timed from its netlist
   and parasitics with the tile's views, as sign-off does, or flat with the
   tile's netlist and parasitics read for each copy, which passes in every mode
-  at SS, TT and FF (make-signoff-14: +83.8 ps of setup and +2.8 ps of hold at
-  800 MHz, +12.8 and +2.8 ps at 900 MHz). Flat
+  at SS, TT and FF (make-signoff-16: +100.5 ps of setup and +4.7 ps of hold at
+  800 MHz, +30.5 and +4.7 ps at 900 MHz). Flat
   timing has no crosstalk.
 - The block's netlist and parasitics are sign-off's own, extracted from the
   DEF that it judged. One set of RC rules serves every corner, so the three
@@ -496,14 +497,14 @@ The caveats of the views:
   and fast corners, and the constraints derate them by 10% instead of 5%.
 - The SRAMs' power is the analysis figure (3 mW for a 256x64, 2 mW for a
   128x64), so every power and drop figure is an estimate: 17.12 mW for a tile
-  and 153.7 mW for the block at the workload at 800 MHz, 19.25 and 172.8 mW
-  at 900 MHz (make-signoff-14).
+  and 154.5 mW for the block at the workload at 800 MHz, 19.25 and 173.7 mW
+  at 900 MHz (make-signoff-16).
   The activity comes from a simulation without cell delays, so glitch power
   is left out.
 - Both GDS files place the SRAMs without their layout, as the kit's SRAMs are
   abstracts. The chip's SRAM layouts must be merged in.
-- The DRC deck samples windows. On release 1.4 it ran on 219 of the top's
-  1,092 windows and 36 of the tile's 100 (make-signoff-14). Other draws passed
+- The DRC deck samples windows. On release 1.5 it ran on 219 of the top's
+  1,092 windows and 36 of the tile's 100 (make-signoff-16). Other draws passed
   on release 1.0's layouts (top-drc-2, top-drc-3, tile-drc-2). The rest of
   each die was not checked. Markers in the 15 rules that the kit's own blocks break too are not
   judged.
@@ -608,15 +609,15 @@ check, each check's planted fault, the hand-off views and the hand-off SDC
 check. All 15 steps passed. The tiles' SRAMs are clocked about 85 ps ahead of
 the flops at SS on purpose, so the skew figures count the flops.
 
-Release 1.4 was built and judged by one ``make signoff`` in a fresh clone of
-commit e25ca2b (make-signoff-14), with the same steps as release 1.3's:
-the sign-off command whole at 800 MHz at both levels and with the north row
-off, for timing, power and drop at 900 MHz, and our own checks at both
-grades. 22 of 24 steps passed in 83 minutes; the two that failed,
-``check-tile-budgets`` and ``check-targets-final``, are the block's listed
-misses (the tile's port budgets and its utilization). The tile's layout is release 1.3's, byte for byte. Its
-figures are those of this page. Release 1.3 was judged the same way
-(make-signoff-12).
+Release 1.5 was built and judged by one ``make signoff`` in a fresh clone of
+commit ef06f5f (make-signoff-16), with the same steps as release 1.4's: the
+sign-off command whole at 800 MHz at both levels and with the north row off,
+for timing, power and drop at 900 MHz, and our own checks at both grades.
+23 of 24 steps passed in 78 minutes; the one that failed,
+``check-targets-final``, is the block's listed miss (the tile's utilization),
+and ``check-tile-budgets`` passed at both grades. The tile's layout is release 1.3's, byte for byte. Its figures are
+those of this page. Releases 1.3 and 1.4 were judged the same way
+(make-signoff-12, make-signoff-14).
 
 Release 1.2.1 was built and judged by one ``make signoff`` in a fresh clone
 of commit d347961 (make-signoff-10): release 1.2's 15 steps on layouts equal

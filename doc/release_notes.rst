@@ -26,6 +26,8 @@ from our flat timing over both levels.
      - 1.3 at 900 MHz
      - 1.4 at 800 MHz
      - 1.4 at 900 MHz
+     - 1.5 at 800 MHz
+     - 1.5 at 900 MHz
    * - run
      - make-signoff-3
      - make-signoff-6, make-signoff-7
@@ -35,6 +37,8 @@ from our flat timing over both levels.
      - make-signoff-12
      - make-signoff-14
      - make-signoff-14
+     - make-signoff-16
+     - make-signoff-16
    * - tile setup and hold
      - +35.0 and +8.4 ps
      - +52.8 and +4.7 ps
@@ -42,6 +46,8 @@ from our flat timing over both levels.
      - the tile of 1.2
      - +161.5 and +7.3 ps
      - +47.5 and +7.3 ps
+     - the tile of 1.3
+     - the tile of 1.3
      - the tile of 1.3
      - the tile of 1.3
    * - top setup and hold
@@ -53,6 +59,8 @@ from our flat timing over both levels.
      - +29.8 and +5.8 ps
      - +90.1 and +3.1 ps
      - +14.3 and +3.1 ps
+     - +103.1 and +5.6 ps
+     - +33.1 and +5.6 ps
    * - flat setup and hold
      - +24.5 and +8.0 ps
      - +8.1 and +5.5 ps
@@ -62,6 +70,8 @@ from our flat timing over both levels.
      - +26.8 and +5.9 ps
      - +83.8 and +2.8 ps
      - +12.8 and +2.8 ps
+     - +100.5 and +4.7 ps
+     - +30.5 and +4.7 ps
    * - hold-repair cells, tile and top
      - 3,000 and 5,697
      - 208 and 1,070
@@ -70,6 +80,8 @@ from our flat timing over both levels.
      - 257 and 546 (post-route ECO)
      - the same
      - 257 and 734 (post-route ECO)
+     - the same
+     - 257 and 522 (post-route ECO)
      - the same
    * - cells as placed, both levels
      - 232,156
@@ -80,11 +92,15 @@ from our flat timing over both levels.
      - the same
      - 212,643
      - the same
+     - 215,203
+     - the same
    * - spare cells, tile and top
      - none
      - none
      - 207 and 644
      - 83 of the top's used
+     - 207 and 644, fixed
+     - the same
      - 207 and 644, fixed
      - the same
      - 207 and 644, fixed
@@ -98,6 +114,8 @@ from our flat timing over both levels.
      - 0.165% and 0.139%
      - the tile of 1.3
      - the tile of 1.3
+     - the tile of 1.3
+     - the tile of 1.3
    * - top drop, worst rail (share 2.1%)
      - not kept
      - VSS 1.72%
@@ -107,6 +125,8 @@ from our flat timing over both levels.
      - VSS 1.94%
      - VSS 1.73%
      - VSS 1.94%
+     - VSS 1.74%
+     - VSS 1.95%
    * - power at the workload, block
      - 154.1 mW
      - 153.6 mW
@@ -116,6 +136,51 @@ from our flat timing over both levels.
      - 172.7 mW
      - 153.7 mW
      - 172.8 mW
+     - 154.5 mW
+     - 173.7 mW
+
+Release 1.5
+-----------
+
+Release 1.5 lays the top out again so that the top's side of every tile port
+lies within the tile's port budget at both grades; the RTL and the tile's
+layout are release 1.4's. On release 1.4's layouts the top's path into
+``ctl_start`` had grown from release 1.3's 714.7 ps to 803.9 ps outside the
+tile, and the one out of ``syn_ready`` from 823.5 ps to 859.6 ps (run record
+port-bands-1 gives every port's share on the three layouts).
+
+- The cause was on the layout: the top's registers at the tile ports stood
+  where the top's own logic pulled them, every ``ctl_start`` register by the
+  sequencer, every stream's last slice by the west edge and the control
+  captures by the merger, so the shares changed with each new placement, and
+  the tile's reset pin hung at the end of the reset tree.
+- Each tile now has an edge band, the 4.32 um of the spine beside its pins,
+  that holds those registers, and its reset pin has a driver of its own
+  (specification, Floorplan). The largest shares are now 725.4 ps
+  (``scan_in``) of 780 ps, 825.8 ps (``sub_valid``) of 850 ps, 547.7 ps
+  (``sub_ready``) of 600 ps at 900 MHz and 251.5 ps (``ctl_busy``) of 556 ps.
+- The budget check reports each tile output port on its own, so a register
+  that several ports reach is timed from each, and writes every port's share
+  by tile copy.
+- The post-route ECO takes the input ports' maximum arrival 40 ps later, as
+  sign-off's reference pin for the ports stood 30 ps later at SS than the
+  stage's on the first banded layout.
+
+Pins, bumps and the outline are release 1.2's. The top's wire length grew from
+709,754 um to 810,823 um and its SLVT share from 5.5% to 10.7%; setup and hold
+slack grew at both levels and flat. The header write keeps its 10-cycle rule
+(2 cycles at worst over 21 slices), and the throughput figures are unchanged
+(0.9985 and 7.9946 bins a cycle). The placed tile still fills 59.5% of its
+core against 54 +- 3%, a listed miss.
+
+Release 1.5 is commit ef06f5f, tagged ``v1.5``. A fresh clone of it ran
+``make signoff`` at eleven sign-off cores in 78 minutes (make-signoff-16): 23
+of 24 steps passed, and the one that failed is the listed tile utilization.
+Its layouts and figures equal those of make-signoff-15, the fresh-clone run of
+6e9718c that recorded the sign-off figures (commit ef06f5f holds its record).
+The tile's 800 MHz run ends OPEN on its mutant score alone, the top's on
+``levels`` alone, with ``record`` passing in both, and the 900 MHz runs
+PARTIAL with every check they ran passing.
 
 Release 1.4
 -----------
@@ -140,8 +205,11 @@ again once at both grades; the tile's RTL and layout are release 1.3's.
 
 The floorplan check now divides the tile's cells and SRAMs by its core and
 requires every chain at the placed stage; the placed tile reads 59.5%
-against 54 +- 3%, a listed miss. The tile's port budgets are missed by up to
-203.9 ps (``ctl_start`` at 900 MHz), a listed miss. Hold at FF is +3.1 ps at
+against 54 +- 3%, a listed miss. The tile's port budgets are missed, a
+listed miss: the top's path into ``ctl_start`` took 803.9 ps outside the
+tile (178.9 ps over at 800 MHz, 203.9 ps at 900 MHz), the one out of
+``syn_ready`` 859.6 ps (9.6 ps over 850 ps) and the one out of ``ctl_done``
+567.4 ps (11.4 ps over 556 ps at 900 MHz). Hold at FF is +3.1 ps at
 the top and +2.8 ps flat. Pins, bumps and the outline are release 1.2's.
 The header write keeps its 10-cycle rule (2 cycles at worst over 21 slices)
 and the throughput figures are unchanged (0.9985 and 7.9946 bins a cycle).

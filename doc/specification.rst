@@ -481,7 +481,7 @@ than 340 ps of slack on the spine's paths with two slices, so one slice is
 enough. The last slice takes the tile's
 clamped ``syn_ready`` in the same cycle, because a registered copy would lose or
 repeat a word when the tile drops ready. That slice therefore sits in the
-clamp band beside the tile. The edge decodes a ``TERM`` word with bit 47 set and
+tile's edge band (Floorplan). The edge decodes a ``TERM`` word with bit 47 set and
 lowers ``syn_ready`` in the next cycle.
 
 ``top_clamp`` puts a kept AND on every north output bit. Behind the clamps,
@@ -772,65 +772,56 @@ not depend on the grade.
    * - ports
      - 800 MHz
      - 900 MHz
-     - the top's largest share on release 1.4's layouts
-     - reason
+     - the top's largest share on release 1.5's layout
+     - where the top's end stands
    * - ``syn_valid``, ``syn_data``, ``rst_n``, ``ctx_init_*``, ``scan_in``
        (``SPINE_IN_PS``)
      - 780
      - 780
-     - 773.9 (``syn_data``), 758.6 (``ctx_init_data``), 694.6 (``scan_in``), 693.6 (``rst_n``)
-     - they come from across the spine: the spine's slice registers, the
-       power controller, the context-init unit that serves all eight tiles,
-       and the top's chains, stitched by place
+     - 725.4 (``scan_in``), 580.8 (``rst_n``), 431.9 (``ctx_init_data``),
+       327.2 (``syn_data``)
+     - the stream's last slice and the tile's context-word registers in the
+       tile's edge band; the reset from the power controller through a driver
+       of its own in the band; the scan input from the top's chains, stitched
+       by place
    * - ``syn_ready``, ``sub_valid``, ``sub_data``, ``sub_last``, ``sub_bytes``
        (``SPINE_OUT_PS``)
      - 850
      - 850
-     - 859.6 (``syn_ready``), 789.0 (``sub_valid``)
-     - ``syn_ready`` enables the 40-odd registers of its stream's slice, and
-       the substream outputs go to the merger's capture
+     - 825.8 (``sub_valid``), 799.7 (``sub_data``), 580.5 (``syn_ready``)
+     - ``syn_ready`` enables the 131 registers of its stream's slice, in the
+       band; the substream outputs go to the merger's capture, in the band for
+       a north tile and by the merger for a south tile
    * - other inputs: ``sub_ready``, ``ctl_start`` (``PORT_IN_PS``)
      - 625
      - 600
-     - 803.9 (``ctl_start``), 480.5 (``sub_ready``)
-     - the top registers the other end near the tile; at 900 MHz the largest
-       share (``ctl_start``) left too little of half the cycle
+     - 547.7 (``sub_ready``), 449.1 (``ctl_start``)
+     - ``ctl_start`` from its register in the band; ``sub_ready`` from the
+       substream capture
    * - other outputs: ``ctl_*``, ``scan_out`` (``PORT_OUT_PS``)
      - 625
      - 556
-     - 567.4 (``ctl_done``), 550.5 (``ctl_length``)
-     - the top registers the other end beside the tile: half the cycle
+     - 251.5 (``ctl_busy``), 182.1 (``ctl_length``)
+     - the control captures in the band: half the cycle
 
 The shares are counted from the tile's mean register clock arrival, as the
 tile's SDC counts its budgets, on the top's routed paths at SS in func
 (``flow/gisors_cabac/tile_budgets.tcl``, ``scripts/tile_budgets.py``; ``make
 check-tile-budgets`` holds every path to its group's budget at both grades).
-The paths from a tile straight to a top port (16, the scan outputs) are timed
-by the top's own port budgets. Release 1.2 gave every tile port half the cycle
-on both sides; the top's paths to and from the spine-wide ports already took
-more than that, which only flat timing covered. The budgets were first derived
-on the first 900 MHz layout, where ``ctx_init_*`` and ``scan_in`` took at most
-298 and 264 ps; on a later layout they took 755 and 715 ps, so they joined the
-spine group. The same layout serves both grades, so the spine budgets are the
-same picoseconds at 800 MHz.
+Each output port is reported on its own, so a register that several ports
+reach is timed from each. The paths from a tile straight to a top port (16,
+the scan outputs) are timed by the top's own port budgets. The same layout
+serves both grades, so the spine budgets are the same picoseconds at 800 MHz,
+and the shares are the same at both grades.
 
-The budgets do not hold on release 1.4's layouts (make-signoff-14), and ``make
-check-tile-budgets`` fails, an open item listed in ``signoff/pending``
-(``tile_port_budgets``): the top's path into ``ctl_start`` takes 803.9 ps
-outside the tile, 178.9 ps over 625 ps at 800 MHz and 203.9 ps over 600 ps at
-900 MHz; the one out of ``syn_ready`` 859.6 ps, 9.6 ps over 850 ps at both
-grades; and the one out of ``ctl_done`` 567.4 ps, 11.4 ps over 556 ps at
-900 MHz. On release 1.3's layouts the worst was also ``ctl_start``, at 714.7
-ps (89.7 and 114.7 ps over), with ``rst_n`` at 845.0 ps (65.0 ps over 780 ps)
-and ``ctl_length`` at 588.2 ps (32.2 ps over 556 ps). Timing itself is met at both
-levels and flat at both grades, because the tile's side of these ports is a
-short path to or from an edge register. The cause is that the budgets bind
-only the tile: the top is timed whole on the tile's views, so its placement
-puts the registers of single-fanout controls (``tile_rst_n``,
-``tile_ctl_start``) wherever its own paths allow, and the shares moved by up to
-480 ps between layouts. The fix is to bind the top too, with its side of each
-tile port constrained to the budget in its flow's constraints, and then derive
-the budgets once more.
+On release 1.5's layout every share lies within its group's budget at both
+grades (make-signoff-16). The budgets bind the tile; the top is timed whole on
+the tile's views, where these paths have slack to spare, so its placement is
+what holds them. Each tile's edge band (Floorplan) keeps the top's registers at
+the tile's control and syntax ports by the pins, and the tile's reset pin has a
+driver of its own. The south tiles' substream captures stand by the merger, so
+``sub_valid`` and ``sub_data`` have the least margin (24.2 and 50.3 ps), and
+``scan_in`` follows the chains' stitch.
 
 Sizing the grade. Run speed-1 timed release 1.2.1's layouts, rebuilt from
 its tag, at 900 MHz before any implementation run (design review, case I4).
@@ -887,7 +878,7 @@ included, and is square. It was 88.7 um at the first placement and measures
 94.106 um at RTL freeze, which is the largest tile (8,856 um2). Scan, timing
 repair and the 900 MHz synthesis grew the cells after that: placed, the cells
 and SRAMs fill 59.5% of the core (92.07 by 91.80 um between the rows' edges,
-make-signoff-14), outside the 54 +- 3% target: a miss listed in
+make-signoff-16), outside the 54 +- 3% target: a miss listed in
 ``signoff/pending``, on which ``make check-targets-final`` fails (CI's ``make
 check-targets`` prints it OPEN). All pins sit on the
 bottom edge on M5. That edge faces the spine, and the south row is placed
@@ -917,11 +908,17 @@ crosses a channel, and only the M7 to M9 straps pass through them.
 The spine is 50.22 um high. At its busiest cut about 730 wires run east to
 west, and M4 and M6 alone give about 1,830 tracks across it, so about 40% of
 them are used. Standard-cell rows exist only in the spine, two rows clear of
-each tile edge. Each north tile's clamps and the capture registers behind them
-are kept in a 4.32 um band of the spine under that tile's pins. The clamps and
-the wires from the tile pins into them are marked as not to be touched from the
-floorplan on, so that timing repair can neither put an always-on buffer ahead
-of a clamp nor merge a clamp into another gate.
+each tile edge. Each tile has an edge band: the 4.32 um of the spine beside its
+pins, as wide as the tile, kept for the top's registers at its control and
+syntax ports (``flow/gisors_cabac/floorplan.tcl``). The band holds the tile's
+start and context-word registers, the last slice of its syntax stream, the
+captures of its control outputs, a driver of its own for its reset pin, and,
+for a north tile, its clamps and the capture registers right behind them,
+among them its substream capture. A south tile's substream capture stands by
+the merger. The logic in front of these registers is placed freely. The clamps
+and the wires from the tile pins into them are marked as not to be touched from
+the floorplan on, so that timing repair can neither put an always-on buffer
+ahead of a clamp nor merge a clamp into another gate.
 
 .. list-table::
    :header-rows: 1

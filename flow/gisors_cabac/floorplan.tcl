@@ -1,4 +1,4 @@
-# Tiles, spine rows and clamp regions of the top
+# Tiles, spine rows and the tiles' edge bands of the top
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
