@@ -144,3 +144,4 @@ ci-17,2026-12-23,6c4b6b1,both,ci,,,,,,,,make ci at five jobs from an empty build
 port-bands-1,2026-12-23,6e9718c,top,route,33.1,,5.6,,0,10179.3,73243,tile port shares on release 1.3's (rebuilt from v1.3) and 1.4's top layouts and on the banded top: every budget met at both grades (largest 725.4 / 825.8 / 547.7 / 251.5 ps against 780 / 850 / 600 / 556 at 900 MHz); on 1.4 ctl_start 803.9 and syn_ready 859.6 ps; placement wirelength 668000 um (1.4: 573500) and global route 0.6% of the die above capacity; setup and hold from sign-off at 900 MHz
 make-signoff-15,2026-12-23,6e9718c,both,make signoff,33.1,,5.6,0,0,,215203,make signoff in a fresh clone with an empty HOME at eleven sign-off cores with --record: 23 of 24 steps in 75 min; check-targets-final failed on the listed tile utilization; check-tile-budgets passed; its runs/signoff.csv is commit ef06f5f
 make-signoff-16,2026-12-23,ef06f5f,both,make signoff,33.1,,5.6,0,0,,215203,release 1.5 (tag v1.5): make signoff in a fresh clone with an empty HOME at eleven sign-off cores: 23 of 24 steps in 78 min; check-targets-final failed on the listed tile utilization; check-tile-budgets passed at both grades; record passed in the 800 MHz runs; DEFs and figures equal make-signoff-15
+ci-18,2026-12-23,0c85d3b,both,ci,,,,,,,,make ci at five jobs from an empty build folder in a fresh clone with an empty HOME: 12 of 12 in 11:14
